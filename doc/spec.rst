@@ -155,7 +155,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
 
 Only the configuration crosses from the ring to the core, and only the status counters cross back. Both travel in a four-phase handshake: the ring raises a request, the core copies the holding register into its shadow registers and the counters into a snapshot register and raises an acknowledge, and the ring takes the snapshot once it has seen the acknowledge. Each side holds the data that the other samples stable until the handshake has moved on, so no multi-bit value is ever sampled while it changes. The holding register has no reset, so that a ring reset during a handshake cannot change what the core copies.
 
-Full scan uses ``SDFH`` cells in five chains: four on ``clk`` that run through the top and then tile 0 to tile 7, and one on ``cfg_clk`` in the top. Each tile's chains leave it through a lockup latch (``DLLx1``), which protects shift hold across the abutment. ``scan_en`` and ``test_mode`` cross each tile as buffered wires with no register. They are timed in ``shift`` and held at 0 by case analysis in ``func``. In test mode the reset pins bypass the reset synchronisers, whose flip-flops are the only ones without scan. Clock gates are ``ICGx1`` cells with SE on ``scan_en``, so that every gated register shifts.
+Full scan uses ``SDFH`` cells in five chains: four on ``clk`` that run through the top and then tile 0 to tile 7, and one on ``cfg_clk`` in the top. Each ``clk`` chain has two top segments. The first runs through the west arm into tile 0. The second takes the output registers under tile 7 between tile 7's scan output and the chain's ``scan_out`` pin, which lie beside each other. A chain that returned from the output registers to tile 0 would cross the die on a 600 um wire, which missed the period in ``func``, where the scan inputs are timed. Each tile's chains leave it through a lockup latch (``DLLx1``), which protects shift hold across the abutment. ``scan_en`` and ``test_mode`` cross each tile as buffered wires with no register. They are timed in ``shift`` and held at 0 by case analysis in ``func``. In test mode the reset pins bypass the reset synchronisers, whose flip-flops are the only ones without scan. Clock gates are ``ICGx1`` cells with SE on ``scan_en``, so that every gated register shifts.
 
 Floorplan
 ---------

@@ -17,7 +17,9 @@ global_placement -timing_driven -density $place_density
 set handle [open $reports/scan_chains.txt w]
 foreach chain [scan_stitch] {
     puts $handle [format "%-12s %-12s %5d flops" {*}$chain]
-    buffer_port [lindex $chain 0]
+    if {[string first / [lindex $chain 0]] < 0} {
+        buffer_port [lindex $chain 0]
+    }
     if {[string first / [lindex $chain 1]] < 0} {
         buffer_port [lindex $chain 1]
     }

@@ -92,9 +92,20 @@ proc port_net {block name} {
     return $net
 }
 
+# end of a chain segment: a port, or a scan pin of a hardened block
+proc scan_terminal {block name} {
+    if {[string first / $name] >= 0} {
+        set term [$block findITerm $name]
+        return [list $term [$term getBBox]]
+    }
+    set term [$block findBTerm $name]
+    return [list $term [[lindex [$term getBPins] 0] getBBox]]
+}
+
 # Chains are cut by location after global placement. The flops of one clock are split into horizontal bands,
 # one per chain in the order of the chains' scan_in pins, and each band is walked in columns from west to east,
-# up one column and down the next. Each chain leaves through a lockup latch that opens on the low phase, so the
+# up one column and down the next. A chain that names an instance pattern takes only the flops that match it,
+# and the others leave those out. Each chain leaves through a lockup latch that opens on the low phase, so the
 # next chain segment gets half a period of hold margin.
 proc scan_stitch {} {
     set block [ord::get_db_block]
@@ -109,17 +120,40 @@ proc scan_stitch {} {
     }
 
     set chains {}
+    set patterns {}
     foreach chain $::scan_chains {
-        lassign $chain scan_in scan_out clock
-        set pin [lindex [[$block findBTerm $scan_in] getBPins] 0]
-        lappend chains [list $scan_in $scan_out $clock [[$pin getBBox] yMin]]
+        lassign $chain scan_in scan_out clock pattern
+        lassign [scan_terminal $block $scan_in] term box
+        lappend chains [list $scan_in $scan_out $clock [$box yMin] $pattern]
+        if {$pattern ne ""} {
+            lappend patterns $pattern
+        }
     }
     set chains [lsort -integer -index 3 $chains]
 
     set report {}
-    foreach clock [lsort -unique [lmap chain $chains {lindex $chain 2}]] {
-        set members [lsearch -all -inline -index 2 $chains $clock]
-        set pool [lsort -integer -index 2 [dict get $flops $clock]]
+    foreach group [lsort -unique [lmap chain $chains {list [lindex $chain 2] [lindex $chain 4]}]] {
+        lassign $group clock pattern
+        set members {}
+        foreach chain $chains {
+            if {[lindex $chain 2] eq $clock && [lindex $chain 4] eq $pattern} {
+                lappend members $chain
+            }
+        }
+        set pool {}
+        foreach entry [dict get $flops $clock] {
+            set name [[lindex $entry 0] getName]
+            set matched ""
+            foreach candidate $patterns {
+                if {[string match $candidate $name]} {
+                    set matched $candidate
+                }
+            }
+            if {$matched eq $pattern} {
+                lappend pool $entry
+            }
+        }
+        set pool [lsort -integer -index 2 $pool]
         set count [llength $members]
         set size [expr {int(ceil(double([llength $pool]) / $count))}]
         foreach chain $members {
@@ -140,7 +174,12 @@ proc scan_stitch {} {
                 lappend order {*}$part
             }
 
-            set net [port_net $block $scan_in]
+            if {[string first / $scan_in] >= 0} {
+                set net [[$block findITerm $scan_in] getNet]
+            } else {
+                set net [port_net $block $scan_in]
+            }
+            set start_net $net
             foreach entry $order {
                 set inst [lindex $entry 0]
                 [$inst findITerm SI] connect $net
@@ -152,21 +191,16 @@ proc scan_stitch {} {
                 }
             }
 
-            # a chain ends on a port, or on a scan input of a hardened block
-            if {[string first / $scan_out] >= 0} {
-                set out_term [$block findITerm $scan_out]
-                set pin_box [$out_term getBBox]
-            } else {
-                set out_term [$block findBTerm $scan_out]
-                set pin_box [[lindex [$out_term getBPins] 0] getBBox]
-            }
+            lassign [scan_terminal $block $scan_out] out_term pin_box
             set old [$out_term getNet]
             if {$old ne "NULL"} {
                 $out_term disconnect
                 # A port tied low in the RTL lends its name to the constant net, which may also feed other
-                # logic. Renamed, the net no longer writes out as the port in the netlist.
+                # logic. Renamed, the net no longer writes out as the port in the netlist. A port that the
+                # RTL drove from a block's scan output leaves its name on the net that now starts a segment.
                 if {[$old getName] eq $scan_out} {
-                    $old rename "[string map {[ _ ] {} / _} $scan_out]_tie"
+                    set suffix [expr {$old eq $start_net ? "chain" : "tie"}]
+                    $old rename "[string map {[ _ ] {} / _} $scan_out]_$suffix"
                 }
                 remove_dangling $old
             }

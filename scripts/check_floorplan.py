@@ -23,7 +23,10 @@ TILE_MASTER = "djt_tile"
 SRAM_MASTER = "fakeregfile_128x64"
 CHANNEL_MAX_UM = 10.0
 JUNCTION_TOLERANCE_UM = 10.0
-TOP_CHAIN_ENDS = [f"u_tile0/scan_in[{chain}]" for chain in range(CHAINS)] + ["scan_out[4]"]
+TOP_SEGMENTS = ([(f"scan_in[{chain}]", f"u_tile0/scan_in[{chain}]") for chain in range(CHAINS)]
+                + [(f"u_tile7/scan_out[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
+                + [("scan_in[4]", "scan_out[4]")])
+TILE_SEGMENTS = [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
 RESET_SYNCHRONISERS = ("u_core_reset_sync.", "u_ring_reset_sync.")
 WEST_PORTS = ("cfg_", "clk", "rst_n", "scan_en", "test_mode", "scan_in[")
 
@@ -216,8 +219,12 @@ def scan_loads(net, regex):
     return found
 
 
-def walk_chain(block, regex, chain, seen, faults):
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+def walk_chain(block, regex, start, seen, faults):
+    chain = start
+    if "/" in start:
+        net = block.findITerm(start).getNet()
+    else:
+        net = block.findBTerm(start).getNet()
     count, latch = 0, None
     while net is not None and latch is None:
         steps = scan_loads(net, regex)
@@ -254,8 +261,9 @@ def latch_loads(latch):
     return []
 
 
-# ends: the port or block pin that each chain must reach; balanced: the chains held to equal lengths
-def check_scan(block, pattern, ends, balanced, unscanned=()):
+# segments: the port or block pin where each chain segment starts and the one it must reach; balanced: groups
+# of segments held to equal lengths
+def check_scan(block, pattern, segments, balanced, unscanned=()):
     regex = re.compile(pattern.replace("*", ".*"))
     flops = set()
     plain = []
@@ -268,8 +276,8 @@ def check_scan(block, pattern, ends, balanced, unscanned=()):
     check("scan flops", bool(flops) and not plain, f"{len(flops)} scan flops, {len(plain)} plain {plain[:4]}")
 
     lengths, faults, seen = {}, [], set()
-    for chain, end in enumerate(ends):
-        lengths[chain], latch = walk_chain(block, regex, chain, seen, faults)
+    for chain, (start, end) in enumerate(segments):
+        lengths[chain], latch = walk_chain(block, regex, start, seen, faults)
         if latch is None:
             faults.append(f"chain {chain} ends without a lockup latch")
             continue
@@ -277,8 +285,10 @@ def check_scan(block, pattern, ends, balanced, unscanned=()):
         if reached != [end]:
             faults.append(f"chain {chain} latch drives {reached}")
     missing = len(flops - seen)
-    group = [lengths[chain] for chain in balanced]
-    even = max(group) - min(group) <= max(1, max(group) // 50)
+    even = True
+    for group in balanced:
+        group = [lengths[chain] for chain in group]
+        even = even and max(group) - min(group) <= max(1, max(group) // 50)
     check("scan chains", not faults and not missing and even,
           f"lengths {list(lengths.values())}, {missing} flops off the chains {faults[:4]}")
 
@@ -455,7 +465,8 @@ def check_top(values, placed):
     if notch is not None:
         check_top_pins(placed, notch)
     check_layers(placed, TOP_LAYERS)
-    check_scan(placed, values["scan_flop_pattern"], TOP_CHAIN_ENDS, range(CHAINS), RESET_SYNCHRONISERS)
+    check_scan(placed, values["scan_flop_pattern"], TOP_SEGMENTS, [range(CHAINS), range(CHAINS, 2 * CHAINS)],
+               RESET_SYNCHRONISERS)
 
 
 def main():
@@ -475,8 +486,7 @@ def main():
         check_outline(floorplan, placed)
         check_pins(placed)
         check_layers(placed)
-        check_scan(placed, values["scan_flop_pattern"], [f"scan_out[{chain}]" for chain in range(CHAINS)],
-                   range(CHAINS))
+        check_scan(placed, values["scan_flop_pattern"], TILE_SEGMENTS, [range(CHAINS)])
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

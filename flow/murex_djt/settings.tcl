@@ -39,13 +39,18 @@ set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
 set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
 
 # scan
-# The clk chains run through the top's flops and then enter tile 0, and chain 4 runs through the ring alone.
+# The clk chains run through the west arm's flops into tile 0, and leave tile 7 through the output registers
+# under it, which would otherwise send each chain back across the die. Chain 4 runs through the ring alone.
 set scan_enable_port scan_en
 set scan_chains {
     {scan_in[0] u_tile0/scan_in[0] clk}
     {scan_in[1] u_tile0/scan_in[1] clk}
     {scan_in[2] u_tile0/scan_in[2] clk}
     {scan_in[3] u_tile0/scan_in[3] clk}
+    {u_tile7/scan_out[0] scan_out[0] clk u_output.*}
+    {u_tile7/scan_out[1] scan_out[1] clk u_output.*}
+    {u_tile7/scan_out[2] scan_out[2] clk u_output.*}
+    {u_tile7/scan_out[3] scan_out[3] clk u_output.*}
     {scan_in[4] scan_out[4] cfg_clk}
 }
 
