@@ -104,7 +104,7 @@ Ports of murex_djt
    * - ``scan_in``
      - in
      - 5
-     - Scan chain inputs. Chains 0 to 3 run on ``clk`` through the top and then tile 0 to tile 7, chain 4 runs on ``cfg_clk`` in the top.
+     - Scan chain inputs. Chains 0 to 3 run on ``clk`` through the top's west arm, then tile 0 to tile 7, and then the output registers, chain 4 runs on ``cfg_clk`` in the top.
    * - ``scan_out``
      - out
      - 5
@@ -299,7 +299,7 @@ Each clock domain has its own reset. Every register that holds state between tra
    * - ``rst_n`` low
      - Every crossing, burst and result in flight is dropped. The crossing table is emptied, the shadow configuration returns to its defaults, ``drop_count`` and ``bad_count`` are cleared, and ``rjet_valid`` is low. The ring keeps its contents and its holding register.
    * - ``rst_n`` released
-     - Let ``E`` be the first edge of ``clk`` that samples ``rst_n`` high. The core ignores ``trk_first``, ``jet_first`` and every beat sampled before edge ``E + 34``, and accepts those sampled at ``E + 34`` and later. The delay is the two synchroniser stages and the 32-cycle hold that resets every tile and the output stage.
+     - Let ``E`` be the first edge of ``clk`` that samples ``rst_n`` high. The core ignores ``trk_first``, ``jet_first`` and every beat sampled before edge ``E + 34``, and accepts those sampled at ``E + 34`` and later. The delay is the two synchroniser stages and the 32-cycle hold that resets every tile and the output stage. The output stage takes the reset through a register of its own, so it enters and leaves reset one cycle after the rest of the core.
    * - ``cfg_rst_n`` low
      - The ring returns to its defaults at the next ``cfg_clk`` edge, a pending request is withdrawn, ``update_lost`` and the held status are cleared. The holding register is not reset, and the core keeps running on its shadow copy. No request is raised by the reset.
    * - ``cfg_rst_n`` released

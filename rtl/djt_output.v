@@ -11,10 +11,18 @@ module djt_output (
     output wire [307:0] rjet_data
 );
 
+    // The core reset comes from the west arm, about 650 um away. A register of its own, placed with the output
+    // registers, gives that wire a whole cycle.
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     reg result_valid;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             result_valid <= 1'b0;
         end else begin
             result_valid <= merge_valid;
