@@ -24,7 +24,7 @@ SHELL := /bin/bash
 
 STAGES := synth floorplan pdn global_place place cts route finish
 
-.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl FORCE \
+.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl signoff own-checks FORCE \
 	$(foreach level,tile top,$(addprefix $(level)-,synth floorplan pdn gpl place cts route finish eco check)) tile-views
 .DELETE_ON_ERROR:
 
@@ -70,32 +70,36 @@ endef
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv $(RTL_DIR)/*.vh))
 
 # tile views
-# The newest tile database gives the abstract and the timing models, each corner in a session of its own.
+# The tile after its ECO gives the abstract and the timing models, each corner in a session of its own. An
+# earlier stage can stand in for trials, for example TILE_DB=build/djt_tile/cts.odb.
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib)
-TILE_DB = $(firstword $(wildcard $(addprefix $(TILE_RUN)/,final.odb route.odb cts.odb)) $(TILE_RUN)/place.odb)
+TILE_DB ?= $(TILE_RUN)/eco.odb
 TILE_ENV = LEVEL=$(TILE) RUN_DIR=$(abspath $(TILE_RUN)) DEFINES="$(TILE_DEFINES)"
-TOP_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(TOP_RUN)) DEFINES="" VIEWS_DIR=$(abspath $(VIEWS))
+TOP_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(TOP_RUN)) DEFINES="" VIEWS_DIR=$(abspath $(VIEWS)) \
+	TILE_GDS=$(abspath $(TILE_RUN)/eco.gds)
+
+VIEW_ENV = $(TILE_ENV) HANDOFF_DIR=$(abspath $(VIEWS)) HANDOFF_DB=$(abspath $(TILE_DB))
 
 $(TILE_RUN)/stamps/views: $(TILE_DB) FORCE
-	$(call stamp,$< flow/views.tcl flow/settings.tcl flow/$(TILE)/settings.tcl flow/common.tcl constraints/$(TILE).func.sdc)
+	$(call stamp,$< flow/handoff.tcl flow/extract.tcl flow/settings.tcl flow/$(TILE)/settings.tcl flow/common.tcl \
+		constraints/$(TILE).func.sdc)
 
 $(VIEWS)/$(TILE).lef: $(TILE_RUN)/stamps/views | $(KIT_COPIES)
-	$(call run_stage,$(TILE_RUN),views_lef,env $(TILE_ENV) VIEW=lef TILE_DB=$(abspath $(TILE_DB)) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,$(TILE_RUN),views_lef,env $(VIEW_ENV) VIEW=lef $(OPENROAD) flow/handoff.tcl)
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/$(TILE)_$(corner).lib: $(TILE_RUN)/stamps/views | $(KIT_COPIES) ; \
-	$$(call run_stage,$(TILE_RUN),views_$(corner),env $(TILE_ENV) VIEW=$(corner) TILE_DB=$$(abspath $$(TILE_DB)) \
-	$(OPENROAD) flow/views.tcl)))
+	$$(call run_stage,$(TILE_RUN),views_$(corner),env $(VIEW_ENV) VIEW=$(corner) $(OPENROAD) flow/handoff.tcl)))
 
 # stage rules of one level
-# $(1) level, $(2) run folder, $(3) environment, $(4) inputs that every stage of the level reads, $(5) synthesis
-# variables
+# $(1) level, $(2) run folder, $(3) environment, $(4) inputs that every stage after synthesis reads, $(5)
+# synthesis variables
 define level_rules
 $(1)_SETTINGS := flow/settings.tcl flow/$(1)/settings.tcl
 $(1)_FLOW := $$($(1)_SETTINGS) flow/common.tcl $$(wildcard constraints/$(1).*.sdc) $(4)
 
-$(2)/stamps/synth: $(4) FORCE
-	$$(call stamp,$$(RTL_FILES) flow/synth.tcl flow/abc.script $$($(1)_SETTINGS) $(4),$(5))
+$(2)/stamps/synth: FORCE
+	$$(call stamp,$$(RTL_FILES) flow/synth.tcl flow/abc.script $$($(1)_SETTINGS),$(5))
 
 $(2)/stamps/floorplan: $(2)/synth.v FORCE
 	$$(call stamp,$$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_FLOW))
@@ -145,7 +149,7 @@ $(2)/final.odb: $(2)/stamps/finish | $$(KIT_COPIES)
 	$$(call run_stage,$(2),finish,env $(3) $$(OPENROAD) flow/finish.tcl)
 
 $(2)/stamps/eco: $(2)/final.odb FORCE
-	$$(call stamp,$$< flow/eco.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/eco.odb: $(2)/stamps/eco | $$(KIT_COPIES)
 	$$(call run_stage,$(2),eco,env $(3) $$(OPENROAD) flow/eco.tcl)
@@ -209,4 +213,21 @@ cases:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
+# sign-off
+# Both levels from the RTL to their GDS, the sign-off command on each, the hand-off views and the project's own
+# checks. The tile's run comes first, since the top's run needs its verdict.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: tile-eco
+	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE)
+	$(MAKE) top-eco handoff
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) own-checks
+
+own-checks: xcheck tile-check top-check handoff-check handoff-check-fault scan-shift-tile scan-shift-top \
+	scan-shift-fault flat-timing flat-timing-fault clock-skew clock-skew-fault
+
 FORCE:
+
+# the project's own checks and the hand-off views
+include $(wildcard mk/*.mk)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/murex_djt/synth.v"
-odb = "build/murex_djt/final.odb"
-gds = "build/murex_djt/final.gds"
+odb = "build/murex_djt/eco.odb"
+gds = "build/murex_djt/eco.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,7 @@ model = ["tb/fakeregfile_128x64.v"]
 [[macro]]
 name = "djt_tile"
 lef = "build/djt_tile/views/djt_tile.lef"
-gds = "build/djt_tile/final.gds"
+gds = "build/djt_tile/eco.gds"
 lib = { slow = "build/djt_tile/views/djt_tile_SS.lib", fast = "build/djt_tile/views/djt_tile_FF.lib", typical = "build/djt_tile/views/djt_tile_TT.lib" }
 
 # drivers and loads assumed at every port (doc/interface.rst, Electrical assumptions)

@@ -8,7 +8,7 @@ proc new_clock_net {name} {
 }
 
 proc add_clock_buffer {name master x y input output} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${name}_buffer]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
