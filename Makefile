@@ -24,7 +24,7 @@ SHELL := /bin/bash
 
 STAGES := synth floorplan pdn global_place place cts route finish
 
-.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl signoff own-checks FORCE \
+.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl signoff own-checks bumps FORCE \
 	$(foreach level,tile top,$(addprefix $(level)-,synth floorplan pdn gpl place cts route finish eco check)) tile-views
 .DELETE_ON_ERROR:
 
@@ -223,6 +223,10 @@ signoff: tile-eco
 	$(MAKE) top-eco handoff
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
+
+# feed points of the top's bumps, from its power grid
+bumps: $(TOP_RUN)/pdn.odb
+	openroad -python -no_splash -exit scripts/bumps.py --odb $< --out signoff/$(TOP).bumps.toml
 
 own-checks: xcheck tile-check top-check handoff-check handoff-check-fault scan-shift-tile scan-shift-top \
 	scan-shift-fault flat-timing flat-timing-fault clock-skew clock-skew-fault

@@ -197,7 +197,9 @@ Layers and power
 
 Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7, M8 and M9 straps and joins the tiles from M7.
 
-The static IR-drop limit of 3% of the supply is shared out between the levels, because their drops add: 1% inside a tile and 2% in the top. IR drop is analysed at SS with each buffer macro at 2.5 mW, and the block is fed from bump locations on M9.
+The static IR-drop limit of 3% of the supply is shared out between the levels, because their drops add: 1% inside a tile and 2% in the top. IR drop is analysed at SS with each buffer macro at 2.5 mW, and the block is fed from its bumps on M9.
+
+The bumps stand on a 43.2 um grid, which is two pitches of the M9 straps, in rows that alternate between VDD and VSS, so each rail has a bump every 43.2 um along a row and every 86.4 um across the rows. A bump sits over every second strap of its rail, and its 16 um pad feeds that strap over the pad's height. With the first row 21.6 um above the die's south edge, 38 VDD and 36 VSS bumps land on the L outline, none in the notch. The top draws about 190 mW at SS (the tiles' 148 mW, the buffers' 20 mW and its own logic), so a bump carries about 7 mA. ``scripts/bumps.py`` writes the feed points from the routed database into the sign-off configuration (``make bumps``).
 
 Clock tree
 ----------

@@ -1,11 +1,15 @@
-include = "signoff/murex_djt.limits.toml"
+include = ["signoff/murex_djt.limits.toml", "signoff/murex_djt.bumps.toml"]
 design = "designs/murex_djt.json"
 patience = 4
 
+# the routed database after the ECO; stage = "final" judges the one before it
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/murex_djt/synth.v"
-odb = "build/murex_djt/eco.odb"
-gds = "build/murex_djt/eco.gds"
+odb = "build/murex_djt/$stage.odb"
+gds = "build/murex_djt/$stage.gds"
 
 [[mode]]
 name = "func"
