@@ -152,5 +152,11 @@ Own checks
    * - ``model/test_djt_model.py``
      - The reference model on hand-computed cases.
      - Its own assertions, one per case.
+   * - ``make scan-shift-tile``, ``make scan-shift-top``
+     - A flush of every scan chain of the routed tile, and of the assembled top with the tile's netlist in all eight places (finding R9), in Verilator with ``scan_en`` and ``test_mode`` high. A seeded random pattern of twice the longest chain plus 64 bits goes into every ``scan_in``, and every ``scan_out`` must return it delayed by the chain's length and inverted for an odd length. The lengths come from the stitch's chain reports, and a static trace of the netlist must agree with them. The kit's sequential models update in the active region and lose bits behind a zero-delay clock tree, so ``tb/asap7_sequential_cells.v`` stands in for them.
+     - ``make scan-shift-fault``: a tile with the scan enable of one flop on chain 1 tied low and the ``SI`` of one flop on chain 2 joined to its ``D`` (``tests/cases/scan_shift_break.sed``). Chains 1 and 2 fail with 460 and 480 mismatches, chains 0 and 3 pass.
+   * - ``make handoff-check``
+     - The hand-off views of each level against its netlist: every port is a pin of the abstract with its direction and of every timing model, the abstract's size is the die, its outline is the die less the notch, and every output is faster at each faster corner.
+     - ``make handoff-check-fault``: a tile abstract without ``rst_west_n``, and timing models with SS and FF swapped.
 
 The scan shift simulation of the assembled top, the skew report across tiles and the flat timing of the assembled top are not built yet (``signoff/pending``).

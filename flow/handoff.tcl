@@ -123,10 +123,11 @@ if {$view eq "lef"} {
         puts "notch [join [lmap value $notch {ord::dbu_to_microns $value}]], empty"
     }
 
-    write_abstract_lef -bloat_occupied_layers $run/$design.abstract.lef
-    set handle [open $run/$design.abstract.lef]
+    write_abstract_lef -bloat_occupied_layers $out/$design.abstract.lef.tmp
+    set handle [open $out/$design.abstract.lef.tmp]
     set lines [split [string trimright [read $handle] \n] \n]
     close $handle
+    file delete $out/$design.abstract.lef.tmp
 
     # L outline
     # LEF 5.8 gives a rectilinear block its outline as shapes on an OVERLAP layer, and every obstruction loses

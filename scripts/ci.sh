@@ -24,7 +24,12 @@ step() {
 cases_current() {
     local fresh=$out/cases
     mkdir -p "$fresh"
-    DJT_CASES_DIR=$fresh python3 model/gen_cases.py && diff -r -q "$fresh" tests/cases
+    DJT_CASES_DIR=$fresh python3 model/gen_cases.py || return 1
+    # the generated cases are the .hex files; the other test inputs there are written by hand
+    diff -q <(cd "$fresh" && ls) <(cd tests/cases && ls *.hex) || return 1
+    for file in "$fresh"/*; do
+        cmp -s "$file" "tests/cases/$(basename "$file")" || { echo "differs: $(basename "$file")"; return 1; }
+    done
 }
 
 tile_flow() {

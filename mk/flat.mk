@@ -1,0 +1,81 @@
+# Flat timing and clock skew of the assembled top, on the hand-off views of both levels.
+FLAT_DIR ?= $(BUILD)/flat
+TOP_NETLIST ?= $(BUILD)/handoff/murex_djt/murex_djt.v
+TILE_NETLIST ?= $(BUILD)/handoff/djt_tile/djt_tile.v
+# CORNER is set by each run, so these stay recursive; TOP_SPEF=none times the top's wires as ideal.
+TOP_SPEF ?= $(BUILD)/handoff/murex_djt/murex_djt_$(CORNER).spef
+TILE_SPEF ?= $(BUILD)/handoff/djt_tile/djt_tile_$(CORNER).spef
+SPREAD_TARGET ?= 100
+NEIGHBOUR_TARGET ?= 30
+
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+TIMING_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),timing_$(mode)_$(corner)))
+SKEW_RUNS := $(foreach corner,$(FLAT_CORNERS),skew_func_$(corner))
+FLAT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) KIT_COPY=$(abspath $(BUILD)/kit) \
+	VIEWS_DIR=$(abspath $(BUILD)/handoff/djt_tile) LEVEL=murex_djt
+
+.PHONY: flat-timing clock-skew flat-timing-fault clock-skew-fault $(TIMING_RUNS) $(SKEW_RUNS) \
+	fault_timing_func_SS fault_skew_func_FF
+
+# one session per check, mode and corner
+# $(1) script, $(2) run name, $(3) extra SDC files. The run folder is emptied first, so a run that stops early
+# leaves neither a verdict line nor an old summary.
+define flat_session
+	@rm -rf $(FLAT_DIR)/$(2)
+	@mkdir -p $(FLAT_DIR)/$(2)
+	@echo "$(2): $(FLAT_DIR)/$(2)/run.log"
+	@env $(FLAT_ENV) CORNER=$(CORNER) SDC_FILES="constraints/murex_djt.$(MODE).sdc $(3)" \
+		TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) \
+		SPREAD_TARGET=$(SPREAD_TARGET) NEIGHBOUR_TARGET=$(NEIGHBOUR_TARGET) OUT_DIR=$(FLAT_DIR)/$(2) \
+		/usr/bin/time -f "%e s, %M kB" -o $(FLAT_DIR)/$(2)/run.time \
+		sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(FLAT_DIR)/$(2)/run.log 2>&1 || true
+	@tail -1 $(FLAT_DIR)/$(2)/run.log
+endef
+
+# every run must end in a pass
+# $(1) verdict, $(2) run names
+define flat_verdict
+	@failed=0; for run in $(2); do \
+		if grep -qx "$(1) PASS" $(FLAT_DIR)/$$run/run.log; then echo "PASS  $$run"; \
+		else echo "FAIL  $$run (see $(FLAT_DIR)/$$run/run.log)"; failed=1; fi; \
+		echo "      $$(tail -1 $(FLAT_DIR)/$$run/run.time 2>/dev/null)"; done; \
+	[ $$failed -eq 0 ]
+endef
+
+$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_skew_func_FF: \
+	CORNER = $(lastword $(subst _, ,$@))
+$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_skew_func_FF: \
+	MODE = $(lastword $(filter $(FLAT_MODES),$(subst _, ,$@)))
+
+$(TIMING_RUNS):
+	$(call flat_session,scripts/flat_timing.tcl,$@,)
+
+$(SKEW_RUNS):
+	$(call flat_session,scripts/clock_skew.tcl,$@,)
+
+flat-timing: $(TIMING_RUNS)
+	$(call flat_verdict,FLAT TIMING,$(TIMING_RUNS))
+
+clock-skew: $(SKEW_RUNS)
+	$(call flat_verdict,CLOCK SKEW,$(SKEW_RUNS))
+
+# faults
+# The period is tightened to 500 ps, so the paths between tiles must fail setup.
+fault_timing_func_SS:
+	$(call flat_session,scripts/flat_timing.tcl,$@,tests/cases/flat_tight.sdc)
+
+flat-timing-fault: fault_timing_func_SS
+	@grep -qx "FLAT TIMING FAIL" $(FLAT_DIR)/$</run.log
+	@awk '$$1 ~ /^tile[0-9]_tile[0-9]$$/ && $$3 > 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/$</summary.txt
+	@echo "flat timing failed on the tightened period, as it must"
+
+# Tile 3's clock cells are made 50% slow, so tile 2 must lead it by far more than the target.
+fault_skew_func_FF:
+	$(call flat_session,scripts/clock_skew.tcl,$@,tests/cases/flat_skewed.sdc)
+
+clock-skew-fault: fault_skew_func_FF
+	@grep -qx "CLOCK SKEW FAIL" $(FLAT_DIR)/$</run.log
+	@grep -q "^FAIL tile2_tile3 " $(FLAT_DIR)/$</run.log
+	@awk '$$1 == "tile2_tile3" && $$3 < -$(NEIGHBOUR_TARGET) { found = 1 } END { exit !found }' $(FLAT_DIR)/$</summary.txt
+	@echo "clock skew failed on the slowed tile, as it must"
