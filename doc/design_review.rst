@@ -66,25 +66,25 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - A scanned ``scan_en`` register loaded chain data in shift, and tile k's enable lagged by k+1 cycles at capture.
      - Both cross each tile as buffered wires with no register.
-     - Scan shift simulation of the assembled top, not built yet.
+     - Scan shift flush of the routed tile and of the assembled top (``make scan-shift-tile``, ``make scan-shift-top``), runs record r09.
    * - R10
      - The 100 ps skew allowance exceeded the tile-to-tile hold margin.
      - serious
      - At FF a feedthrough gave 68 to 80 ps of path against 10 ps of hold, 8 ps of uncertainty and 17 ps of OCV, so 866 bits at each abutment failed at 100 ps of skew.
      - Neighbouring tiles held to 30 ps at FF including OCV, remaining hold fixed inside the tile, lockup latches at the end of each tile's chains.
-     - Flat timing at FF and the neighbour skew report, not built yet.
+     - Flat timing of the assembled top at SS and FF and the neighbour skew report (``make flat-timing``, ``make clock-skew``), runs record r09.
    * - R11
      - Output budget with padded port registers.
      - rejected
      - The full insertion delay was added to the output path, giving -35 ps.
      - None. Port budgets count from the mean clock arrival at the port registers, so only the OCV share of the insertion delay enters.
-     - Sign-off timing of ``rjet_*`` at SS, not run yet.
+     - Sign-off timing of ``rjet_*`` at SS in the top's full run, runs record r09.
    * - R12
      - The south strip could not carry the outputs.
      - serious
      - 316 nets from tile 7's east edge had to run to pins under tile 7 through a 4 um strip with about 175 tracks.
      - The south strip is 10 um and holds the output registers directly above the pins.
-     - Global route of the top, runs record r07: no overflow on any layer.
+     - Global route of the top, runs records r07 and r09: no overflow on any layer.
    * - R13
      - Tile cell area underestimated.
      - minor

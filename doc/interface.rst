@@ -476,3 +476,33 @@ Every bus enters on the west edge and leaves on the east edge at the same offset
 A tile track word with valid low has both flags low. The feeders drive the first beat of a crossing with ``trk_west_first`` and the crossing's settings on ``cone_west_r2`` and ``cuts_west``, and keep the settings constant for the 28 beats. Tile 0 receives index 0, an idle merge chain (all zero) and the reset, ``scan_en`` and ``test_mode`` of the top.
 
 The tile's timing is fixed: if the last beat of a crossing is sampled into the tile's input register at edge ``e``, the tile drives its result on ``merge_east_*`` at edge ``e + 8``, merged with the chain word that it sampled at that edge from its western neighbour. Because each tile samples a beat one edge after its western neighbour, the results of one crossing move along the chain in step with the track wave.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/djt_tile`` and ``build/handoff/murex_djt`` from each level's database after its ECO (``eco.odb``), and ``manifest.txt`` in each folder gives the source database and the size and SHA-256 of every view. The views are written from the databases as they are, and the hand-off starts no flow stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Layout of every cell of the level, as the flow streamed it.
+   * - ``LEVEL.lef``
+     - Abstract with signal and supply pins and obstructions on every layer used. The top's abstract gives its L outline as ``OVERLAP`` shapes and leaves the notch free of obstructions.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model of the level as one cell.
+   * - ``LEVEL.v``
+     - Netlist without fill and tap cells.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of every routed net, extracted with the kit's rules and via resistances.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode, as used for sign-off.
+
+Each timing model is written in a session that holds only its own corner's Liberty, because a session with several corners gives every model the slow corner's clock-to-output, which would hide hold misses at the level above. The models come from the functional constraints without ``set_driving_cell``, since the cells of the level above drive the pins and a driving cell in the model would be counted into every arc. The routed wires are extracted and read back before the constraints, so the output ports keep their wires. Clock-to-output is measured from the clock pin and contains the level's own clock tree. A model's ``area`` is the cell area of the level, not its footprint. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+
+SIZE in the top's abstract is the bounding rectangle. The notch of 666.360 x 74.250 um in the north-east corner, from x = 86.184 um and y = 165.780 um, belongs to the chip and holds no cell, pin or supply wire of the top. The kit's technology LEF has its ``OVERLAP`` layer commented out, and a reader without that layer skips the outline with a warning (``ODB-0176`` in OpenROAD) and keeps the rectangle for overlap checks, so a chip that places cells in the notch must define ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` in its technology LEF.
+
+The constraint files source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which counts the port budgets from a register clock pin inside the level. They can be read only where that file is installed, together with the level's netlist. At the chip level the levels are timed through their timing models.

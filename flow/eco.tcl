@@ -6,6 +6,7 @@ set eco_hold_margin 6
 set eco_setup_margin 5
 # the kit's hold cells and their delay at FF under a light load (ps)
 set hold_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28}
+set eco_cell_loads 4
 
 read_libraries
 read_db $run/final.odb
@@ -101,16 +102,22 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # What the repair leaves in the main mode, and the hold paths of the other modes as timed before the ECO, get a
-# delay cell in front of their endpoints. Endpoints on one net share the cell, sized to the worst of them and
-# placed at the first of them, so that the wire ahead of it still counts. A cell is left out where the main
+# delay cell in front of their endpoints. Neighbouring endpoints on one net share a cell, sized to the worst of
+# them and placed at the first of them, so that the wire ahead of it still counts. A cell is left out where the main
 # mode's setup slack could not take its delay at SS, about twice that at FF.
-proc delay_cell {deficit} {
+proc delay_cells {deficit} {
+    lassign [lrange $::hold_cells end-1 end] largest largest_delay
+    set cells {}
+    while {$deficit > $largest_delay} {
+        lappend cells $largest
+        set deficit [expr {$deficit - $largest_delay}]
+    }
     foreach {cell delay} $::hold_cells {
         if {$delay >= $deficit} {
             break
         }
     }
-    return $cell
+    return [linsert $cells 0 $cell]
 }
 
 set groups {}
@@ -118,7 +125,7 @@ dict for {mode ends} $before {
     foreach end $ends {
         lassign $end name slack
         set pin [get_pins -quiet $name]
-        if {$mode eq $main_mode} {
+        if {$mode eq $main_mode && $pin ne ""} {
             set slack [get_property $pin slack_min]
             if {![string is double -strict $slack] || $slack >= $eco_hold_margin} {
                 continue
@@ -130,47 +137,83 @@ dict for {mode ends} $before {
             set key [get_full_name [get_nets -of_objects $pin]]
         }
         set deficit [expr {$eco_hold_margin - $slack}]
-        if {![dict exists $groups $key] || [dict get $groups $key deficit] < $deficit} {
-            dict set groups $key deficit $deficit
+        if {![dict exists $groups $key $name] || [dict get $groups $key $name] < $deficit} {
+            dict set groups $key $name $deficit
         }
-        dict set groups $key pins $name 1
     }
 }
 
+# A weak hold cell drives at most a few endpoints, so the endpoints of one net are taken in clusters of
+# neighbours.
 set inserted 0
 set left 0
-dict for {key group} $groups {
-    set cell [delay_cell [dict get $group deficit]]
-    set names [dict keys [dict get $group pins]]
-    set loads [get_pins -quiet $names]
-    set setup_slack 1e9
-    foreach pin $loads {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack]} {
-            set setup_slack [expr {min($setup_slack, $slack)}]
+foreach {key ends} $groups {
+    set ports {}
+    set located {}
+    dict for {name deficit} $ends {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend ports $name
+        } else {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            lappend located [list $name $deficit [$box xMin] [$box yMin]]
         }
     }
-    if {$setup_slack - 2 * [dict get $hold_cells $cell] < $eco_setup_margin} {
-        puts "left: $key, setup slack $setup_slack ps"
-        incr left
-        continue
+    set clusters {}
+    set located [lsort -integer -index 3 [lsort -integer -index 2 $located]]
+    for {set start 0} {$start < [llength $located]} {incr start $eco_cell_loads} {
+        lappend clusters [lrange $located $start [expr {$start + $eco_cell_loads - 1}]]
     }
-    if {[llength $loads]} {
-        set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
-    } else {
-        set box [[lindex [[$block findBTerm [lindex $names 0]] getBPins] 0] getBBox]
+    foreach port $ports {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        lappend clusters [list [list $port [dict get $ends $port] [$box xMin] [$box yMin]]]
     }
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    set tag [string map {[ _ ] {} / _ . _ $ {}} $key]
-    # A port endpoint takes the cell in front of the whole net, since a port is no load pin.
-    if {[llength $loads] < [llength $names]} {
-        insert_buffer -buffer_cell $cell -net $key -location $location \
-            -buffer_name eco_${tag}_delay -net_name eco_${tag}_delayed
-    } else {
-        insert_buffer -buffer_cell $cell -net $key -load_pins $loads -location $location \
-            -buffer_name eco_${tag}_delay -net_name eco_${tag}_delayed
+
+    foreach cluster $clusters {
+        set names [lmap end $cluster {lindex $end 0}]
+        set cells [delay_cells [tcl::mathfunc::max {*}[lmap end $cluster {lindex $end 1}]]]
+        set delay 0
+        foreach cell $cells {
+            incr delay [dict get $hold_cells $cell]
+        }
+        set loads [get_pins -quiet $names]
+        set setup_slack 1e9
+        foreach pin $loads {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set setup_slack [expr {min($setup_slack, $slack)}]
+            }
+        }
+        if {$setup_slack - 2 * $delay < $eco_setup_margin} {
+            puts "left: $names, setup slack $setup_slack ps"
+            incr left
+            continue
+        }
+        lassign [lindex $cluster 0] name deficit x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set tag eco_[string map {[ _ ] {} / _ . _ $ {}} $name]
+        # A port endpoint takes the cells in front of the whole net, since a port is no load pin. A deficit
+        # beyond the largest cell takes a string of them.
+        set net $key
+        set suffix ""
+        foreach cell $cells {
+            if {![llength $loads]} {
+                insert_buffer -buffer_cell $cell -net $net -location $location -buffer_name ${tag}_delay$suffix \
+                    -net_name ${tag}_delayed$suffix
+            } else {
+                insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+                    -buffer_name ${tag}_delay$suffix -net_name ${tag}_delayed$suffix
+            }
+            # The new net may take a number after the name given, so it is found from its load.
+            if {[llength $loads]} {
+                set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+            } else {
+                set net [[[$block findBTerm $name] getNet] getName]
+            }
+            set suffix [expr {$suffix eq "" ? 2 : $suffix + 1}]
+            incr inserted
+        }
     }
-    incr inserted
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 puts "delay cells inserted: $inserted"
@@ -178,7 +221,9 @@ puts "delay cells inserted: $inserted"
 # Only new and resized cells move.
 set moved {}
 foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $placed $name] 0] eq [$inst getMaster]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -245,6 +290,7 @@ extract_routed $run/eco/after.spef
 read_sdc [lindex $sdc_files 0]
 set_propagated_clock [all_clocks]
 report_stage_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 set handle [open $reports/eco_summary.txt a]
 puts $handle [format "inserted       %d" $inserted]
 puts $handle [format "left           %d" $left]

@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SCAN_SHIFT_THREADS := $(firstword $(filter 1 2 3 4,$(THREADS)) 4)
 SCAN_SHIFT := python3 scripts/scan_shift.py --build $(BUILD) --threads $(SCAN_SHIFT_THREADS) \
 	--kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_SHIFT_TOP ?= $(BUILD)/murex_djt/final.v
+SCAN_SHIFT_TOP ?= $(BUILD)/murex_djt/eco.v
 SCAN_SHIFT_FAULT := $(BUILD)/scan_shift/fault
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-fault

@@ -23,6 +23,8 @@ ECO stage
 
 The first trials of the ECO routed with over 389,000 violations and broken connections on nets that the ECO had not touched. The main session had extracted the layout for its timing, and the extraction rewrites the routed wires that the detailed router later reads. The main session now reads the SPEF of the slow ``func`` session instead.
 
+The first ECO left the tile at the sign-off's slack but failed its electrical check: one hold cell in front of 21 ``SE`` pins of a scan enable net gave them 431 ps of slew (limit 320 ps) and loaded the cell with 26.6 fF (limit 23.0 fF). Neighbouring endpoints of one net now share a cell four at a time, and a deficit beyond the largest cell takes a string of them.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,18 +36,20 @@ The first trials of the ECO routed with over 389,000 violations and broken conne
      - 8 (worst +4.71 ps)
    * - Hold endpoints under 6 ps, ``shift``
      - 78 (worst -17.22 ps)
-     - 12 (worst +0.74 ps)
+     - 11 (worst +2.58 ps)
    * - Setup, ``func`` at SS
      - -2.3 ps (3 east outputs)
      - +5.0 ps
+   * - Cells added or resized
+     -
+     - 52 hold buffers, 63 delay cells, 2 resized
+   * - Nets routed again
+     -
+     - 197
    * - Router violations
      - 0
      - 0
-   * - Cells added or resized
-     -
-     - 52 hold buffers, 59 delay cells, 2 resized
-   * - Nets routed again
-     -
-     - 193
 
-The figures after the ECO come from the stage's own sessions on the routed ``eco.odb`` (``make tile-eco``, 33 minutes at 8 threads and 16 GB, most of it the detailed router's passes over the whole tile). The ECO leaves 20 endpoints between 0 and 6 ps of hold margin, since the repair sizes its cells to the deficit at the time and the new wires then differ a little. No endpoint is negative in either mode.
+``make tile-eco`` took 41 minutes at 6 threads and 15 GB, most of it the detailed router's passes over the whole tile. The ECO leaves 19 endpoints between 0 and 6 ps of hold margin, since the cells are sized to the deficit and the new wires then differ a little. No endpoint is negative in either mode. The stage's summary of this run counts 126 inserted cells, because the script counted each cell twice; the database holds 63, and the count is corrected.
+
+Sign-off of the tile after the ECO (``signoff run signoff/djt_tile.toml --record``): setup slack +4.771 ps, hold slack +2.576 ps, electrical 13 of 13, and every other check passed but ``record``, whose pending row was stale once the run wrote ``runs/signoff.csv``.

@@ -609,7 +609,7 @@ def main():
     parser.add_argument("--level", choices=("tile", "top"), required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--tile", help="tile netlist (default BUILD/djt_tile/eco.v)")
-    parser.add_argument("--top", help="top netlist or database (default BUILD/murex_djt/final.v)")
+    parser.add_argument("--top", help="top netlist or database (default BUILD/murex_djt/eco.v)")
     parser.add_argument("--tile-chains", help="tile chain report (default BUILD/djt_tile/reports/scan_chains.txt)")
     parser.add_argument("--top-chains", help="top chain report (default BUILD/murex_djt/reports/scan_chains.txt)")
     parser.add_argument("--tile-filter", help="sed script applied to a copy of the tile netlist")
@@ -640,7 +640,7 @@ def main():
 def check(args):
     build = args.build
     tile_path = args.tile or os.path.join(build, "djt_tile/eco.v")
-    top_path = args.top or os.path.join(build, "murex_djt/final.v")
+    top_path = args.top or os.path.join(build, "murex_djt/eco.v")
     tile_report_path = args.tile_chains or os.path.join(build, "djt_tile/reports/scan_chains.txt")
     top_report_path = args.top_chains or os.path.join(build, "murex_djt/reports/scan_chains.txt")
     work = os.path.abspath(args.work or os.path.join(build, "scan_shift", args.level))

@@ -1,0 +1,15 @@
+name,figure,value
+djt_tile,bench_crossing_interval_cycles,28
+djt_tile,bench_latency_cycles,47
+djt_tile,cell_area_um2,6017.6
+djt_tile,core_area_um2,10265.9
+djt_tile,die_area_um2,10734.9
+djt_tile,excepted_endpoints,4
+djt_tile,exceptions,2
+djt_tile,hold_slack_ns,0.002576
+djt_tile,period_ns,0.893
+djt_tile,power_mw,18.4821
+djt_tile,setup_slack_ns,0.004771
+djt_tile,synth_cells,45144
+djt_tile,timed_endpoints,19578
+djt_tile,wire_length_um,219785

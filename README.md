@@ -52,9 +52,15 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 
 | Target | Builds |
 |---|---|
-| `make tile-place`, `make top-place` | each level through detailed placement, under `build/` |
+| `make tile-eco`, `make top-eco` | each level from its RTL through routing, fill, GDS and the ECO stage, under `build/` |
+| `make signoff` | both levels to GDS, `signoff run` on each, the hand-off views and every own check |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make own-checks` | the project's own checks on the built levels, each with its fault demonstration |
+| `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush of the routed tile and of the assembled top |
+| `make flat-timing`, `make clock-skew` | flat timing and clock skew of the assembled top at SS and FF |
 | `make tile-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make cases` | the testbench cases from the reference model |
+| `make bumps` | the top's bump feed points in its sign-off configuration |
 
 Stages rerun when the content of their inputs changes. `THREADS` sets the thread count of every tool (default 8).
