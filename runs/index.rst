@@ -87,6 +87,27 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 180,610 (die)
      - r07_top_clock_route.rst
 
+   * - r08
+     - djt_tile, J = 2
+     - extraction through SPEF, ECO stage, full sign-off
+     - +4.8 (sign-off)
+     - 0
+     - +2.6 (sign-off, both modes)
+     - 0
+     - 0
+     - 10,735 (die)
+     - r08_tile_extraction_eco.rst
+   * - r09
+     - murex_djt
+     - clock tree, routing, fill, GDS, ECO, full sign-off
+     - -35.8 (sign-off, 5 paths)
+     - -68.0
+     - +0.6 func, -100 shift (sign-off, 2 scan-input paths)
+     - 0
+     - 0
+     - 180,610 (die)
+     - r09_top_route.rst
+
 Other records:
 
 - r02_mutation_baseline.rst: the mutation check could not start, and the RTL construct that caused it.

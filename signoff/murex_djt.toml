@@ -44,9 +44,9 @@ output_ns = [0.0, 4.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after synthesis, and tile 0's scan inputs then come from the top's chain segments"
+reason = "scan chains are stitched by the flow after synthesis"
 
 # the four-state reset simulation, seen to fail on a tile whose close marker misses the reset
 [[fault]]
