@@ -288,7 +288,8 @@ def check_scan(block, pattern, segments, balanced, unscanned=()):
     even = True
     for group in balanced:
         group = [lengths[chain] for chain in group]
-        even = even and max(group) - min(group) <= max(1, max(group) // 50)
+        # the stitch deals a pool out in equal bands, so the last band may be short by one flop per band
+        even = even and max(group) - min(group) <= max(len(group) - 1, max(group) // 50)
     check("scan chains", not faults and not missing and even,
           f"lengths {list(lengths.values())}, {missing} flops off the chains {faults[:4]}")
 

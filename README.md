@@ -21,15 +21,15 @@ The tile is signed off by its own run. The top is routed to GDS and has had a fu
 | SLVT share | 35% of cells at most | tile 33.0%, top 24.1% after placement | r03, r09 |
 | Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs | `make tile-check` |
 | Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r08, r09 |
-| Static IR drop | 1% in a tile, 2% in the top | see the runs | r08, r09 |
-| Clock skew | 100 ps overall, 30 ps between neighbours | see the runs | r09 |
+| Static IR drop | 1% in a tile, 2% in the top | tile within its 1% (sign-off); top 13.4% on VDD and 27.1% on VSS at the upper track buffers, fed from the stated bumps | r08, r09 |
+| Clock skew | 100 ps overall, 30 ps between neighbours | tile within sign-off's bounds; top port registers up to 142 ps from their mean at SS, and the west arm's registers over 229 ps at SS on the placement estimate | r08, r09 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r08, r09 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20, tile 27 of 30 and 17 of 20 | r02, r08 |
-| Sign-off | SIGNOFF PASS at both levels | tile: see r08; top: full run with misses | r08, r09 |
-| Flat timing, tile to tile and top to tile | met at SS and FF | see r09 | r09 |
-| Scan shift through every chain | every chain of the assembled top | see r09 | r09 |
+| Sign-off | SIGNOFF PASS at both levels | tile: every check passes; top: full run, misses in slack, electrical, clocks and IR, and two `tool:` rows | r08, r09 |
+| Flat timing, tile to tile and top to tile | met at SS and FF | every tile-to-tile and top-to-tile-0 path met at SS in `func` (setup +82 ps, hold +160 ps at least); tile 7 to the output registers -32.8 ps | r09 |
+| Scan shift through every chain | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r09 |
 
-The RTL is frozen at the commit that adds this table. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit cac4aa1, its last change (the output stage's own reset register, from the top's global route). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -41,7 +41,7 @@ The RTL is frozen at the commit that adds this table. Later RTL changes need a r
 
 ## Tools
 
-The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml` and `signoff/murex_djt.toml`, and the misses that are still open are listed in `signoff/pending`.
+The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml` and `signoff/murex_djt.toml`, and the misses that are still open are listed in `signoff/pending`. Two rows there start with `tool:`: the command's `[[inserted]]` entry names only ports of the top, so the equivalence and RTL checks cannot be told that the scan stitch feeds tile 0's scan inputs from the top's chains, and the scan shift flush of the assembled top (`make scan-shift-top`) stands in for those four pins.
 
 ## Use
 
