@@ -53,3 +53,5 @@ The first ECO left the tile at the sign-off's slack but failed its electrical ch
 ``make tile-eco`` took 41 minutes at 6 threads and 15 GB, most of it the detailed router's passes over the whole tile. The ECO leaves 19 endpoints between 0 and 6 ps of hold margin, since the cells are sized to the deficit and the new wires then differ a little. No endpoint is negative in either mode. The stage's summary of this run counts 126 inserted cells, because the script counted each cell twice; the database holds 63, and the count is corrected.
 
 Sign-off of the tile after the ECO (``signoff run signoff/djt_tile.toml --record``): setup slack +4.771 ps, hold slack +2.576 ps, electrical 13 of 13, and every other check passed but ``record``, whose pending row was stale once the run wrote ``runs/signoff.csv``.
+
+With the stale row gone, the next full run ends in ``SIGNOFF PASS djt_tile: 27 passed``. Its figures: setup slack +4.771 ps (func SS), hold slack +2.576 ps (shift FF) and +4.713 ps (func FF), power 18.48 mW at SS, static drop 0.30% (1.89 mV), clock skew 29.3 ps, utilization 59.1%.
