@@ -80,4 +80,15 @@ Flat timing of both netlists with each tile's SPEF on its instance (``make flat-
     top_tile0           114.5          0        184.3          0
     tile7_top           -32.8          4         49.6          0
 
-Every path between neighbouring tiles and from the top into tile 0 has more than 80 ps of setup and 160 ps of hold at SS. The setup misses are the paths from tile 7 to the output registers that sign-off also finds. The hold violators are the top's input registers. In the flat session the port budgets count from the mean clock arrival over every register, the tiles' included, which lies later than the mean over the top's own registers that sign-off uses, so those input paths are judged against a later strobe than in sign-off. This is a weakness of the flat check, not a miss that sign-off confirms.
+At FF in ``func``:
+
+::
+
+    group            setup_ps  violators      hold_ps  violators
+    all                 144.5          0         -9.2         11
+    tile0_tile1         305.8          0         78.5          0
+    tile5_tile6         303.6          0         76.2          0
+    top_tile0           397.0          0         27.8          0
+    tile7_top           171.6          0         -9.2         11
+
+Every path between neighbouring tiles and from the top into tile 0 has more than 80 ps of setup and 160 ps of hold at SS, and 76 ps and 27.8 ps of hold at FF. The 11 hold misses at FF run from tile 7 into the output registers. Sign-off times them through the tile's model and finds them met, so the model gives tile 7's outputs 9 ps or more of extra delay at FF, a difference that only the flat check shows. The setup misses are the paths from tile 7 to the output registers that sign-off also finds. The hold violators are the top's input registers. In the flat session the port budgets count from the mean clock arrival over every register, the tiles' included, which lies later than the mean over the top's own registers that sign-off uses, so those input paths are judged against a later strobe than in sign-off. This is a weakness of the flat check, not a miss that sign-off confirms.
