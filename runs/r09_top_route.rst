@@ -62,6 +62,8 @@ The full sign-off run on ``eco.odb`` (``signoff run signoff/murex_djt.toml``) pa
     fail slew/func/SS: 100 pins over; worst _18709_/SE 0.6904 ns (at most 0.32), _10789_/B 0.4902 ns (at most 0.32)
     fail macros: 4 of 8184 macro inputs differ from the synthesised netlist: u_tile0/scan_in[0] ... [3]
 
+When this record was written the run was still in its DRC check, after 45 minutes, and ``levels``, ``goals``, ``faults`` and ``record`` had not been judged, so they stay on the pending list unjudged. The tile's passing run was made beside this one, so ``levels`` waits for the top's next run.
+
 The slew misses are on the scan enable, which the flow's repairs leave alone because it is held by case analysis in ``func``, and on the same long wires into the output registers. The scan inputs of tile 0 differ from the RTL because the stitch puts the west arm's chain segments in front of them, and ``[[inserted]]`` names only ports of the top, so the equivalence and RTL checks cannot be told. The scan shift flush stands in for them.
 
 Own checks
@@ -92,3 +94,7 @@ At FF in ``func``:
     tile7_top           171.6          0         -9.2         11
 
 Every path between neighbouring tiles and from the top into tile 0 has more than 80 ps of setup and 160 ps of hold at SS, and 76 ps and 27.8 ps of hold at FF. The 11 hold misses at FF run from tile 7 into the output registers. Sign-off times them through the tile's model and finds them met, so the model gives tile 7's outputs 9 ps or more of extra delay at FF, a difference that only the flat check shows. The setup misses are the paths from tile 7 to the output registers that sign-off also finds. The hold violators are the top's input registers. In the flat session the port budgets count from the mean clock arrival over every register, the tiles' included, which lies later than the mean over the top's own registers that sign-off uses, so those input paths are judged against a later strobe than in sign-off. This is a weakness of the flat check, not a miss that sign-off confirms.
+
+In ``shift`` at SS every crossing group is met as well (tile to tile 161 ps of hold or more, top into tile 0 184 ps), and the 376 hold violators are again the top's input registers. The clock skew script had not run when this record was written.
+
+The top was built on the tile's views from the first ECO pass of run r08. The tile's second pass changed its views (cell area and the scan enable nets), and sign-off of the top reads the new ones. ``make`` therefore rebuilds the top from its floorplan before it can reproduce this run.
