@@ -159,4 +159,20 @@ Own checks
      - The hand-off views of each level against its netlist: every port is a pin of the abstract with its direction and of every timing model, the abstract's size is the die, its outline is the die less the notch, and every output is faster at each faster corner.
      - ``make handoff-check-fault``: a tile abstract without ``rst_west_n``, and timing models with SS and FF swapped.
 
-The scan shift simulation of the assembled top, the skew report across tiles and the flat timing of the assembled top are not built yet (``signoff/pending``).
+Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off views of both levels, one session for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - ``make flat-timing``
+     - Both netlists linked, each tile's SPEF read onto its instance with ``read_spef -path``, the top's SPEF first, and the top's constraints read after the parasitics. Setup and hold at SS and FF in ``func`` and ``shift``, overall and for every group of paths between neighbouring tiles and between the top and each tile. A session fails on a missing file, a black box, an unannotated driver or a Tcl error.
+     - ``make flat-timing-fault``: the period cut to 500 ps (``tests/cases/flat_tight.sdc``), under which every tile-to-tile group fails setup.
+   * - ``make clock-skew``
+     - The clock arrival at every register of the eight tiles and the top, against 100 ps of spread overall, and the worst launching and capturing pair with OCV between neighbouring tiles and between the feeders and tile 0, against 30 ps at FF (finding R10).
+     - ``make clock-skew-fault``: tile 3's clock cells slowed by half (``tests/cases/flat_skewed.sdc``), which takes the pair of tiles 2 and 3 from 28.0 to 77.0 ps.
+
+The flat session counts the top's port budgets from the mean clock arrival over every register, the tiles' included, which lies later than the mean over the top's own registers that sign-off uses. The top's input registers therefore read hold misses there that sign-off does not confirm (``signoff/pending``).
