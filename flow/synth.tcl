@@ -11,10 +11,18 @@ foreach lib [corner_libs $main_corner] {
 }
 
 # hardened blocks and macros as black boxes
-# A block's own source stays out, because its Liberty view already defines the module.
+# A block with RTL here is read from it as a black box, so that synthesis need not wait for the block's own
+# views. A macro comes from its Liberty. Either way the block's source stays out of the design.
+foreach block $synth_blackboxes {
+    if {[file exists $::env(RTL_DIR)/$block.v]} {
+        read_verilog -lib -I$::env(RTL_DIR) $::env(RTL_DIR)/$block.v
+    }
+}
 if {[dict exists $macro_libs $main_corner]} {
     foreach lib [lsort -unique [dict get $macro_libs $main_corner]] {
-        read_liberty -lib $lib
+        if {![string match $::env(VIEWS_DIR)/* $lib]} {
+            read_liberty -lib $lib
+        }
     }
 }
 
