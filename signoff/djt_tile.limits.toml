@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 24,000 cells planned; ceiling at twice that
+# about 24,000 cells planned at first; ceiling at twice that
 cells = 48000
 
 [limits]
@@ -28,3 +28,17 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the starting utilization of 54%: 73.8 x 145.5 um, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10800
+
+# throughput and latency, from the sustained workload
+[[goal]]
+figure = "bench_crossing_interval_cycles"
+max = 28
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 64

@@ -69,3 +69,13 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_crossing_interval_cycles"
 max = 28
+
+# latency: first track read of a crossing to its ranked jets at the output
+[[goal]]
+figure = "bench_latency_cycles"
+max = 64
+
+# bounding box of the L outline with the tiles at 54% and 8 um channels, 752.5 x 240.0 um, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 183000
