@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+# the stitch runs the west arm's chain segments into tile 0's scan inputs
+[[inserted]]
+hold = { "u_tile0/scan_in[0]" = 0, "u_tile0/scan_in[1]" = 0, "u_tile0/scan_in[2]" = 0, "u_tile0/scan_in[3]" = 0 }
+stage = "layout"
+reason = "a tile reads its scan inputs only under its scan enable, which func holds low (scan_en = 0), and the scan shift flush of the top (make scan-shift-top) tests them"
+
 # the four-state reset simulation, seen to fail on a tile whose close marker misses the reset
 [[fault]]
 patch = "tests/faults/close_marker_reset.patch"
