@@ -35,20 +35,21 @@ tile: tile-place
 top: top-place
 
 # kit copies
-# Liberty is gunzipped once outside the repository, for the tools that can't read the kit's archives.
+# Liberty is gunzipped once outside the repository, for the tools that can't read the kit's archives, and the
+# clock gates' arcs are made unconditional on the way.
 KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,\
 	$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*)))
 KIT_COPIES := $(addprefix $(KIT_COPY)/,$(notdir $(KIT_LIBS:.gz=)))
 
 kit: $(KIT_COPIES)
 
-$(KIT_COPY)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+$(KIT_COPY)/%.lib: $(KIT)/lib/NLDM/%.lib.gz flow/clock_gate_arcs.sed
 	@mkdir -p $(@D)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
+	gunzip -c $< | sed -f flow/clock_gate_arcs.sed > $@.tmp && mv $@.tmp $@
 
-$(KIT_COPY)/%.lib: $(KIT)/lib/NLDM/%.lib
+$(KIT_COPY)/%.lib: $(KIT)/lib/NLDM/%.lib flow/clock_gate_arcs.sed
 	@mkdir -p $(@D)
-	cp $< $@.tmp && mv $@.tmp $@
+	sed -f flow/clock_gate_arcs.sed $< > $@.tmp && mv $@.tmp $@
 
 # content stamps
 # A stage reruns when the hash of its scripts, settings, inputs and variables changes. The stamp is rewritten only

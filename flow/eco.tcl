@@ -97,6 +97,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Slew and load limits on the extracted wires. The test controls are freed, or their trees, constant in the
+# main mode, would be skipped.
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $case_ports]
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
