@@ -230,6 +230,7 @@ bumps: $(TOP_RUN)/pdn.odb
 	openroad -python -no_splash -exit scripts/bumps.py --odb $< --out signoff/$(TOP).bumps.toml
 
 own-checks: xcheck tile-check top-check handoff-check handoff-check-fault scan-shift-tile scan-shift-top \
+	vt-share-tile vt-share-top vt-share-fault ir-split ir-split-fault \
 	scan-shift-fault flat-timing flat-timing-fault clock-skew clock-skew-fault
 
 FORCE:
