@@ -45,6 +45,19 @@ proc view_insertion {corner} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+# mean location of the instances of some pins, in microns
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    return [list [ord::dbu_to_microns [expr {$x / [llength $iterms]}]] \
+        [ord::dbu_to_microns [expr {$y / [llength $iterms]}]]]
+}
+
 # tile pin arrivals and register latencies at every corner, in ps
 proc clock_figures {} {
     global corners tile_clock_pins clock_port
@@ -133,17 +146,28 @@ foreach half {0 1} {
     add_clock_buffer clock_quad_$half $trunk_strong $quad [strip_row 12] $repeat_net $quad_net
     foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
         set pair_net [new_clock_net clock_pair_$pair]
-        add_clock_buffer clock_pair_$pair $trunk_buffer [lindex $pair_x $pair] [strip_row 6] $quad_net $pair_net
+        add_clock_buffer clock_pair_$pair $trunk_strong [lindex $pair_x $pair] [strip_row 6] $quad_net $pair_net
         foreach iterm [lrange $tile_clock_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
             $iterm connect $pair_net
         }
     }
 }
 
+# west arm tap
+# The west arm's tree hangs on the west quad beside tile 0, as the east feed hangs on the east quad, rather than
+# on the root. Its registers then see the trunk's mix of wire and cell delay, as the tiles' registers do; a root
+# padding of weak buffers is 1.9 times slower at SS than at FF, the trunk 1.45 times.
+set west_net [new_clock_net clock_west]
+set west_x [expr {([lindex $tile_x 0] + $tree_x) / 2}]
+add_clock_buffer clock_west $trunk_buffer $west_x [strip_row 6] [$block findNet clock_quad_0] $west_net
+
 # lockup latches into tile 0
+# They take the west tap, which arrives with tile 0's pin, through a buffer of their own in the clock strip
+# above them. The rows beside them at the west arm's edge are full, and the legaliser would carry a buffer put
+# there into the south strip.
 set lockup_net [new_clock_net clock_lockup]
-add_clock_buffer clock_lockup $trunk_buffer [lindex $pair_x 0] [strip_row 2] [$block findNet clock_pair_0] \
-    $lockup_net
+lassign [centroid $lockup_clock_pins] lockup_x lockup_y
+add_clock_buffer clock_lockup $trunk_buffer $lockup_x [strip_row 2] $west_net $lockup_net
 foreach iterm $lockup_clock_pins {
     $iterm connect $lockup_net
 }
@@ -152,18 +176,6 @@ foreach iterm $lockup_clock_pins {
 # A buffer beside the last pair's buffer feeds them through the east margin, so that the long drop hangs on no
 # tile's net. Their clock gate gets a short tree of its own, with a driver for each band of registers and leaf
 # buffers along it.
-proc centroid {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        set x [expr {$x + $inst_x}]
-        set y [expr {$y + $inst_y}]
-    }
-    return [list [ord::dbu_to_microns [expr {$x / [llength $iterms]}]] \
-        [ord::dbu_to_microns [expr {$y / [llength $iterms]}]]]
-}
-
 set east_leaf_size 40
 foreach iterm $east_clock_pins {
     set gate [$iterm getInst]
@@ -241,8 +253,9 @@ if {[llength $free_pins]} {
 }
 
 # track buffers on the register tree
-# Each clock pin joins the nearest leaf buffer of the free-running registers, beside the writer and reader
-# registers.
+# Each buffer macro gets a leaf buffer of its own beside its clock pins, driven from the parent of the nearest
+# leaf of the free-running registers. Hung on that leaf itself, the macro's pin load slowed the leaf's registers
+# by up to 100 ps and its clock edge to over 200 ps at TT.
 set leaves {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -253,8 +266,14 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
     error "no leaf buffer of $clock_port for the track buffers' clock pins"
 }
+set macro_pins {}
 foreach iterm $sram_clock_pins {
-    set box [$iterm getBBox]
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $macro_pins {
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [ord::dbu_to_microns [$box xMin]]
+    set pin_y [ord::dbu_to_microns [$box yMin]]
     set best ""
     set best_distance 1e30
     foreach leaf $leaves {
@@ -265,43 +284,65 @@ foreach iterm $sram_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect [[$best findITerm Y] getNet]
+    set tag [string map {. _ / _} $name]
+    set macro_net [new_clock_net clock_$tag]
+    add_clock_buffer clock_$tag [[$best getMaster] getName] $pin_x $pin_y [[$best findITerm A] getNet] $macro_net
+    foreach iterm $pins {
+        $iterm connect $macro_net
+    }
 }
 
-# padding of the register tree
-# A chain of weak buffers between the root and the register tree brings the top's registers to the tile pins'
-# arrival plus the tile's own insertion delay.
-set pad_buffers {}
-proc build_padding {count} {
-    global pad_buffers pad_buffer root_net tree_inputs tree_x tree_y
-    foreach iterm $tree_inputs {
+# padding chains
+# A chain of weak buffers between a tap and the loads that it feeds delays them by whole stages. Each chain is
+# rebuilt from scratch for every count tried, its buffers spread evenly from the tap to the loads.
+set pad_chains {}
+proc pad_chain {prefix count input loads from to} {
+    global pad_chains pad_buffer
+    foreach iterm $loads {
         $iterm disconnect
     }
-    set nets [lmap inst $pad_buffers {[$inst findITerm Y] getNet}]
-    foreach inst $pad_buffers {
-        odb::dbInst_destroy $inst
+    if {[dict exists $pad_chains $prefix]} {
+        foreach inst [dict get $pad_chains $prefix] {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
     }
-    foreach net $nets {
-        odb::dbNet_destroy $net
-    }
-    set pad_buffers {}
-    set input $root_net
+    set buffers {}
+    lassign $from from_x from_y
+    lassign $to to_x to_y
     for {set index 0} {$index < $count} {incr index} {
-        set output [new_clock_net clock_pad_$index]
+        set output [new_clock_net ${prefix}_$index]
         set step [expr {($index + 1.0) / ($count + 1)}]
-        set x [expr {2.0 + ($tree_x - 2.0) * $step}]
-        set y [expr {[strip_row 14] + ($tree_y - [strip_row 14]) * $step}]
-        lappend pad_buffers [add_clock_buffer clock_pad_$index $pad_buffer $x $y $input $output]
+        lappend buffers [add_clock_buffer ${prefix}_$index $pad_buffer [expr {$from_x + ($to_x - $from_x) * $step}] \
+            [expr {$from_y + ($to_y - $from_y) * $step}] $input $output]
         set input $output
     }
-    foreach iterm $tree_inputs {
+    dict set pad_chains $prefix $buffers
+    foreach iterm $loads {
         $iterm connect $input
     }
 }
 
+# padding of the register tree or of the tiles
+# The west arm's own tree is longer than a tile's, so its registers come late on the bare tap and the tiles'
+# pairs take the padding instead; a positive count pads the west tap, a negative one each pair.
+proc build_padding {count} {
+    global west_net west_x tree_inputs tree_x tree_y
+    set block [ord::get_db_block]
+    pad_chain clock_pad [expr {max(0, $count)}] $west_net $tree_inputs [list $west_x [strip_row 6]] \
+        [list $tree_x $tree_y]
+    foreach pair {0 1 2 3} {
+        set quad [$block findInst clock_quad_[expr {$pair / 2}]_buffer]
+        set pair_buffer [$block findInst clock_pair_${pair}_buffer]
+        pad_chain clock_pair_${pair}_pad [expr {max(0, -$count)}] [[$quad findITerm Y] getNet] \
+            [list [$pair_buffer findITerm A]] [lmap value [$quad getLocation] {ord::dbu_to_microns $value}] \
+            [lmap value [$pair_buffer getLocation] {ord::dbu_to_microns $value}]
+    }
+}
+
 # Gaps between the tile flops and the west-arm flops, scored against their bounds: 30 ps at the fast corner,
-# where the abutments leave the least room, and 100 ps at the slow one. The trunk is mostly wire and the
-# padding mostly cells, so the two corners pull in opposite directions.
+# where the abutments leave the least room, and 100 ps at the slow one.
 proc padding_score {count} {
     build_padding $count
     set figures [clock_figures]
@@ -317,29 +358,98 @@ proc padding_score {count} {
 set ::clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
 set_propagated_clock [all_clocks]
-set probe 6
-padding_score 0
-padding_score $probe
-set stage_delay [expr {([dict get $padding_gaps 0 $hold_corner] - [dict get $padding_gaps $probe $hold_corner]) / $probe}]
-set pad_count [expr {max(0, round([dict get $padding_gaps 0 $hold_corner] / $stage_delay))}]
-set best_score [padding_score $pad_count]
+set pad_count 0
+set best_score [padding_score 0]
 foreach step {1 -1} {
-    while {$pad_count + $step >= 0} {
-        set score [padding_score [expr {$pad_count + $step}]]
-        if {$score >= $best_score} {
-            break
-        }
+    while {[set score [padding_score [expr {$pad_count + $step}]]] < $best_score} {
         set best_score $score
         incr pad_count $step
     }
 }
+set stage_delay [expr {abs([dict get $padding_gaps [expr {$pad_count + 1}] $hold_corner] \
+    - [dict get $padding_gaps $pad_count $hold_corner])}]
 build_padding $pad_count
+
+# free-running registers against gated ones
+# The gated registers pass the clock gate and a level of buffers more than the free-running ones. The free
+# tree's root gets weak buffers of its own until the two groups' mean arrivals in the west arm meet at FF.
+proc behind_gate {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set free_root ""
+foreach iterm $tree_inputs {
+    if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+        set free_root $iterm
+    }
+}
+set free_pads 0
+if {$free_root ne ""} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_port] name pins means
+    set arrivals {0 {} 1 {}}
+    dict for {pin corner_times} $pins {
+        if {[lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0] < $tile_row_centre} {
+            dict lappend arrivals [behind_gate $pin] [sta::time_sta_ui [dict get $corner_times $hold_corner]]
+        }
+    }
+    set gap [expr {[tcl::mathop::+ {*}[dict get $arrivals 1]] / [llength [dict get $arrivals 1]] \
+        - [tcl::mathop::+ {*}[dict get $arrivals 0]] / [llength [dict get $arrivals 0]]}]
+    set free_pads [expr {max(0, round($gap / $stage_delay))}]
+    set location [lmap value [[$free_root getInst] getLocation] {ord::dbu_to_microns $value}]
+    pad_chain clock_free_pad $free_pads [$free_root getNet] [list $free_root] $location $location
+}
+
+# output registers against the west arm
+# Sign-off holds every register on a port path within 5% of the period of their mean, and these are mostly the
+# west arm's input registers and the output registers. The east feed gets weak buffers until the east's mean
+# arrival comes closest to the west arm's at both corners.
+set east_input [[$block findInst clock_east_buffer] findITerm A]
+set east_from [lmap value [[$block findInst clock_east_feed_buffer] getLocation] {ord::dbu_to_microns $value}]
+set east_to [lmap value [[$block findInst clock_east_buffer] getLocation] {ord::dbu_to_microns $value}]
+proc east_score {count} {
+    pad_chain clock_east_pad $count $::east_feed_net [list $::east_input] $::east_from $::east_to
+    set figures [clock_figures]
+    set score 0
+    foreach corner $::corners {
+        set gap [expr {[lindex [dict get $figures $corner west] 1] - [lindex [dict get $figures $corner east] 1]}]
+        dict set ::east_gaps $count $corner $gap
+        set score [expr {max($score, abs($gap))}]
+    }
+    return $score
+}
+set east_pads 0
+set best_score [east_score 0]
+while {[set score [east_score [expr {$east_pads + 1}]]] < $best_score} {
+    set best_score $score
+    incr east_pads
+}
+east_score $east_pads
 detailed_placement
 
 # figures of the tree before repair
 set figures [clock_figures]
 set handle [open $reports/cts_trunk.txt w]
-puts $handle [format "padding        %d x %s, %.1f ps each at %s" $pad_count $pad_buffer $stage_delay $hold_corner]
+puts $handle [format "padding        west %d, each pair %d x %s, %.1f ps each at %s" [expr {max(0, $pad_count)}] \
+    [expr {max(0, -$pad_count)}] $pad_buffer $stage_delay $hold_corner]
+puts $handle [format "free padding   %d x %s" $free_pads $pad_buffer]
+puts $handle [format "east padding   %d x %s" $east_pads $pad_buffer]
 foreach corner $corners {
     puts $handle [format "%-3s tile pins   %s ps" $corner [join [lmap value [dict get $figures $corner tiles] \
         {format %.1f $value}]]]

@@ -58,9 +58,9 @@ foreach inst $tiles x $tile_left {
     place_fixed $inst $x $tile_bottom R0
 }
 
-# Channels and the east margin beside the tiles hold wires only. The margin carries the 316 nets from tile 7's
-# east edge down to the output registers in the south strip, which the placer would otherwise put beside tile 7.
-remove_rows [list $west_right $tile_bottom $core_right $tile_top]
+# Channels between the tiles hold wires only. The east margin keeps its rows for the output registers and
+# their repeaters, between tile 7's east pins and the ranked-jet pins below it.
+remove_rows [list $west_right $tile_bottom $tile_right $tile_top]
 
 # track buffers
 # Lanes 0 to 3 take the lower row and 4 to 7 the upper one, west to east. The macro's pins are on its west
