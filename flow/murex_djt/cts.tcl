@@ -163,10 +163,10 @@ add_clock_buffer clock_west $trunk_buffer $west_x [strip_row 6] [$block findNet 
 
 # lockup latches into tile 0
 # They take the west tap, which arrives with tile 0's pin, through a buffer of their own in the clock strip
-# above them. The rows beside them at the west arm's edge are full, and the legaliser would carry a buffer put
-# there into the south strip.
+# above tile 0's west edge. The west arm's rows beside them are full, and the legaliser carried a buffer put
+# there 330 um east.
 set lockup_net [new_clock_net clock_lockup]
-lassign [centroid $lockup_clock_pins] lockup_x lockup_y
+set lockup_x [expr {[ord::dbu_to_microns [[[[lindex $tile_clock_pins 0] getInst] getBBox] xMin]] + 2.0}]
 add_clock_buffer clock_lockup $trunk_buffer $lockup_x [strip_row 2] $west_net $lockup_net
 foreach iterm $lockup_clock_pins {
     $iterm connect $lockup_net
