@@ -195,11 +195,13 @@ Channels hold wires only, no rows. The tools work on a rectangular die, so the n
 Layers and power
 ----------------
 
-Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7, M8 and M9 straps and joins the tiles from M7.
+Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7, M8 and M9 straps and joins the tiles from M7. Since M8 and M9 hold no signals, their straps are 1.6 um wide with 1.1 um between them, a pair every 5.4 um, close to the densest grid that the 1.0 um spacing of wide metal allows. Each rail then has about 1.35 ohm per square on each of the two layers.
 
-The static IR-drop limit of 3% of the supply is shared out between the levels, because their drops add: 1% inside a tile and 2% in the top. IR drop is analysed at SS with each buffer macro at 2.5 mW, and the block is fed from its bumps on M9.
+The static IR-drop limit of 3% of the supply is shared out between the levels, because their drops add: 1% inside a tile and 2% in the top. IR drop is analysed at SS and the block is fed from its bumps on M9. The analysis adds 2.5 mW to the Liberty power of each buffer macro, so each buffer draws about 8.7 mW. The eight buffers together take about 110 mA per rail in the 86 x 74 um upper part of the west arm, which therefore sets the bump pitch and the grid over the buffers.
 
-The bumps stand on a 43.2 um grid, which is two pitches of the M9 straps, in rows that alternate between VDD and VSS, so each rail has a bump every 43.2 um along a row and every 86.4 um across the rows. A bump sits over every second strap of its rail, and its 16 um pad feeds that strap over the pad's height. With the first row 21.6 um above the die's south edge, 38 VDD and 36 VSS bumps land on the L outline, none in the notch. The top draws about 190 mW at SS (the tiles' 148 mW, the buffers' 20 mW and its own logic), so a bump carries about 7 mA. ``scripts/bumps.py`` writes the feed points from the routed database into the sign-off configuration (``make bumps``).
+Each buffer has its supplies on 45 M4 stripes per rail. Over every buffer the top draws five pairs of 0.312 um M5 straps at a 1.5 um pitch and two pairs of M7 straps of its own, so that the current of a buffer reaches M7 through 150 V5 cuts per rail instead of running along the 0.288 um M6 straps to the core's M7. The straps keep about 0.8 um from the buffer's edges, because the halos of two buffers that stand back to back overlap. The buffer grid's halo reaches 2.5 um north, across the gap between the buffer rows and the strip above the upper row, because the grid generator cannot repair the M7 channels that a smaller halo leaves there.
+
+The bumps stand on a 21.6 um grid, four pitches of the M8 and M9 straps, with the first row 10.8 um above the south edge and the first column 21.6 um from the west edge. The rails alternate along every row and between the rows, so every bump has bumps of the other rail on its four sides. Each 16 um pad feeds the three M9 straps of its rail that run under it, at the pad's centre and 7 um above and below it. 125 VDD and 125 VSS bumps land on the L outline, none over the notch, and nine of them (five VDD and four VSS) lie over the upper part of the west arm. A pad that feeds a current I into a mesh of sheet resistance R drops about R x I / 2 pi for each e-fold of distance from it, so a coarser array does not hold the upper arm within 2%. On a 43.2 um grid the arm has room for two pads of each rail, which carry about 55 mA each, and the M8 and M9 mesh alone then takes about 12 mV of the budget of 12.6 mV. Rows of a single rail on that grid, starting 21.6 um above the south edge, leave the arm with no VSS bump at all, because the next VSS row would lie at 237.6 um on a die 240.0 um tall. ``scripts/bumps.py`` writes the feed points from the routed database into the sign-off configuration (``make bumps``).
 
 Clock tree
 ----------

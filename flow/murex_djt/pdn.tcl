@@ -14,9 +14,12 @@ define_pdn_grid -macro -name tiles -cells $tile_cell -voltage_domains CORE \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # track buffers
-# Their supplies are M4 stripes across the macro, joined by M5 straps over it.
+# Their supplies are M4 stripes across the macro, joined by M5 and M7 straps over it.
 define_pdn_grid -macro -name buffers -cells $sram_cell -voltage_domains CORE -grid_over_boundary \
-    -halo [lrepeat 4 $sram_halo]
+    -halo [list $sram_halo $sram_halo $sram_halo $sram_grid_north]
 add_pdn_stripe -grid buffers -layer M5 {*}$sram_m5_strap
+add_pdn_stripe -grid buffers -layer M7 {*}$sram_m7_strap
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}

@@ -31,12 +31,23 @@ set sram_gap 2.16
 set sram_halo 0.54
 
 # power grid
-# M7 joins the tiles' M6 supply pins, and M8 and M9 carry the supply from the bumps on M9.
+# M7 joins the tiles' M6 supply pins, and M8 and M9 carry the supply from the bumps on M9. M8 and M9 hold no
+# signals, so their straps are as dense as the 1.0 um spacing of wide metal allows. The M9 offset puts every
+# bump column midway between a VDD and a VSS strap, so that each pad covers three straps of its rail.
 set supply_pin_layer M9
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4}
-set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6}
+set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35}
+set m9_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.97}
+
+# Each buffer draws about 14 mA per rail in the SS analysis, so it gets wider M5 straps than the core and two M7
+# strap pairs of its own, which keep its current off the thin M6 straps. The straps stay 0.8 um inside the
+# buffer, clear of the halo of its back-to-back neighbour.
+set sram_m5_strap {-width 0.312 -spacing 0.12 -pitch 1.5 -offset 0.96}
+set sram_m7_strap {-width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.4}
+
+# The buffer grid reaches across the gap between the buffer rows and the strip above them. With the plain halo,
+# pdngen leaves M7 channels there that it cannot repair.
+set sram_grid_north 2.5
 
 # scan
 # The clk chains run through the west arm's flops into tile 0, and leave tile 7 through the output registers
