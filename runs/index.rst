@@ -107,6 +107,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 180,610 (die)
      - r09_top_route.rst
+   * - r10
+     - murex_djt
+     - clock tree, global route (trial)
+     - +4.8 (-27.5 before repair)
+     - 0
+     - -9.8 (scan shift paths)
+     - 0
+     -
+     - 180,610 (die)
+     - r10_top_clock_balance.rst
 
 Other records:
 
