@@ -222,11 +222,12 @@ set corners [list $corner]
 read_libraries
 read_db $database
 
-# The integrator's cells drive the pins, so a driving cell here would be counted into every arc.
+# The integrator's cells drive and load the pins, so a driving cell or a load here would be counted into every
+# arc. The port delays play no part in a model.
 set sdc_in [open [lindex $sdc_files 0]]
 set sdc_out [open $run/${design}_$view.sdc w]
 foreach line [split [read $sdc_in] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![regexp {^(set_driving_cell|set_load|set_input_delay|set_output_delay)\M} $line]} {
         puts $sdc_out $line
     }
 }
@@ -236,27 +237,171 @@ setup_session
 
 if {[routed]} {
     extract_routed $run/${design}_$view.spef
-    file delete $run/${design}_$view.spef
 } else {
     puts "warning: [file tail $database] has no routed wires, so the parasitics are estimated from the global routes"
     estimate_parasitics -global_routing
 }
 report_parasitic_annotation
 
-# The port budgets count from a register picked on the clock arrivals when the SDC is read, so the SDC comes
-# after the parasitics. Read before the SPEF, it also leaves the output ports without their wires.
+# Read before the SPEF, the constraints leave the output ports without their wires.
 set ::clock_tree_built 1
 read_sdc $run/${design}_$view.sdc
 set_propagated_clock [all_clocks]
 
+# slews at the pins
+# A model has no slew dependence at its inputs, so a tile's is made at the slews that the top's tree and the
+# neighbours' output buffers deliver at the tiles' pins (clock and data, in ps). With none, the pins switch ideally.
+set pin_slews {djt_tile {ss {63 35} tt {54 24} ff {50 18}}}
+if {[dict exists $pin_slews $design $corner]} {
+    lassign [dict get $pin_slews $design $corner] clock_slew data_slew
+    set_input_transition $clock_slew [get_ports $clock_port]
+    set_input_transition $data_slew [all_inputs -no_clocks]
+}
+
 set model $out/${design}_$view.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp
-
-# The supplies come out as plain input pins, which the abstract has as power pins, so they are dropped. The
-# writer also leaves the cell's area without its semicolon.
 set handle [open $model.tmp]
 set text [read $handle]
 close $handle
+
+# tables of one timing group
+proc timing_group {lines figures} {
+    set group {}
+    foreach line $lines {
+        if {[regexp {^\s*(cell|rise|fall)_(rise|fall|transition|constraint)\(} $line -> first second]} {
+            set table [list $first $second]
+        }
+        if {[regexp {^(\s*)values\(} $line -> indent]} {
+            set line "${indent}values(\"[join [dict get $figures {*}$table] {, }]\");"
+        }
+        lappend group $line
+    }
+    return $group
+}
+
+# Only the arcs of a single clock are reworked.
+if {[llength [all_clocks]] != 1} {
+    puts "warning: $design has [llength [all_clocks]] clocks, so its model keeps the writer's checks and arcs"
+} else {
+    # setup and hold at the inputs
+    # The writer drops the derates, and the level above derates delays only, never a check. The checks are taken
+    # again from each input's slack with the derates in place, the input switching at the clock edge.
+    set clock [lindex [all_clocks] 0]
+    set period [get_property $clock period]
+    set data_inputs [all_inputs -no_clocks]
+    set_clock_uncertainty 0 $clock
+    set_input_delay 0 -clock $clock $data_inputs
+    sta::find_timing_cmd 1
+    foreach port $data_inputs {
+        foreach rf {rise fall} {
+            set setup_slack [get_property $port slack_max_$rf]
+            set hold_slack [get_property $port slack_min_$rf]
+            if {abs($setup_slack) < 1e6} {
+                dict set checks [get_full_name $port] setup_rising $rf [expr {$period - $setup_slack}]
+            }
+            if {abs($hold_slack) < 1e6} {
+                dict set checks [get_full_name $port] hold_rising $rf [expr {-$hold_slack}]
+            }
+        }
+    }
+    unset_input_delay -clock $clock $data_inputs
+
+    # clock-to-output at the pins
+    # The writer takes the late arrival for both analyses, and it adds the load at the driver, leaving out the wire
+    # to the pin. Each output is timed here with each load of the model's table on the pin instead, without derates.
+    # The early arrivals make a second arc, which the timer takes for hold. It keeps only one of two timing groups
+    # between the same pins unless they differ, so each is given an SDF condition, which nothing annotates.
+    unset_timing_derate
+    if {[regexp -all {lu_table_template\(} $text] != 1} {
+        error "the model has more than one table template"
+    }
+    regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\)} \
+        $text -> axis
+    set loads [lmap value [split $axis ,] {string trim $value}]
+    set outputs [all_outputs]
+    foreach load $loads {
+        set_load $load $outputs
+        # The reduced wires keep the load they were read with, so the SPEF is read again.
+        if {[routed]} {
+            foreach corner $corners {
+                read_spef -corner $corner $run/${design}_$view.spef
+            }
+        }
+        sta::find_timing_cmd 1
+        foreach port $outputs {
+            set name [get_full_name $port]
+            set pin [[sta::top_instance] find_pin $name]
+            set vertex [lindex [$pin vertices] 0]
+            foreach side {max min} {
+                foreach rf {rise fall} {
+                    set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+                    if {$path eq "NULL" || ![regexp "\\m[get_name $clock] \\^" [$path tag]]} {
+                        continue
+                    }
+                    lappend timed($name,$side,delay,$rf) [format %.5f [sta::time_sta_ui [$path arrival]]]
+                    lappend timed($name,$side,slew,$rf) [format %.5f [get_property $pin slew_${side}_$rf]]
+                }
+            }
+        }
+    }
+
+    set lines [split $text \n]
+    set rewritten {}
+    set index 0
+    while {$index < [llength $lines]} {
+        set line [lindex $lines $index]
+        regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin_name
+        if {![regexp {^\s*timing\(\) \{$} $line]} {
+            lappend rewritten $line
+            incr index
+            continue
+        }
+        set group {}
+        set depth 0
+        while {1} {
+            set line [lindex $lines $index]
+            incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+            lappend group $line
+            incr index
+            if {$depth == 0} {
+                break
+            }
+        }
+        regexp {timing_type : (\w+);} [join $group \n] -> type
+        if {$type eq "rising_edge"} {
+            foreach side {max min} {
+                set figures {}
+                foreach {first second kind rf} {cell rise delay rise cell fall delay fall rise transition slew rise
+                        fall transition slew fall} {
+                    if {![info exists timed($pin_name,$side,$kind,$rf)]} {
+                        error "no $side clock-to-output figures for $pin_name"
+                    }
+                    dict set figures $first $second $timed($pin_name,$side,$kind,$rf)
+                }
+                set arc [timing_group $group $figures]
+                regexp {^\s*} [lindex $arc 1] indent
+                set condition "${indent}sdf_cond : \"[dict get {max late min early} $side]\";"
+                lappend rewritten {*}[linsert $arc 2 $condition]
+            }
+        } elseif {$type in {setup_rising hold_rising}} {
+            set figures {}
+            foreach rf {rise fall} {
+                if {![dict exists $checks $pin_name $type $rf]} {
+                    error "no [string map {_rising {}} $type] figure for $pin_name"
+                }
+                dict set figures $rf constraint [format %.5f [dict get $checks $pin_name $type $rf]]
+            }
+            lappend rewritten {*}[timing_group $group $figures]
+        } else {
+            lappend rewritten {*}$group
+        }
+    }
+    set text [join $rewritten \n]
+}
+file delete $run/${design}_$view.spef
+
+# The supplies come out as plain input pins, which the abstract has as power pins, so they are dropped. The
+# writer also leaves the cell's area without its semicolon.
 regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
 regsub {(\n *area : [0-9.eE+-]+) *\n} $text "\\1;\n" text
 set handle [open $model.tmp w]

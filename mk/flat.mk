@@ -5,6 +5,7 @@ TILE_NETLIST ?= $(BUILD)/handoff/djt_tile/djt_tile.v
 # CORNER is set by each run, so these stay recursive; TOP_SPEF=none times the top's wires as ideal.
 TOP_SPEF ?= $(BUILD)/handoff/murex_djt/murex_djt_$(CORNER).spef
 TILE_SPEF ?= $(BUILD)/handoff/djt_tile/djt_tile_$(CORNER).spef
+TOP_DB ?= $(BUILD)/murex_djt/eco.odb
 SPREAD_TARGET ?= 100
 NEIGHBOUR_TARGET ?= 30
 
@@ -20,13 +21,19 @@ FLAT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR)
 
 # one session per check, mode and corner
 # $(1) script, $(2) run name, $(3) extra SDC files. The run folder is emptied first, so a run that stops early
-# leaves neither a verdict line nor an old summary.
+# leaves neither a verdict line nor an old summary. The port budgets' reference pins come from a session of the top
+# alone, with the mode's own constraints, as in sign-off.
 define flat_session
 	@rm -rf $(FLAT_DIR)/$(2)
 	@mkdir -p $(FLAT_DIR)/$(2)
 	@echo "$(2): $(FLAT_DIR)/$(2)/run.log"
+	@env $(FLAT_ENV) CORNER=$(CORNER) SDC_FILES="constraints/murex_djt.$(MODE).sdc" TOP_DB=$(TOP_DB) \
+		TOP_SPEF=$(TOP_SPEF) OUT_DIR=$(FLAT_DIR)/$(2)/reference \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_reference.tcl \
+		> $(FLAT_DIR)/$(2)/reference.log 2>&1 || true
 	@env $(FLAT_ENV) CORNER=$(CORNER) SDC_FILES="constraints/murex_djt.$(MODE).sdc $(3)" \
 		TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) \
+		REFERENCE_FILE=$(FLAT_DIR)/$(2)/reference/reference.txt \
 		SPREAD_TARGET=$(SPREAD_TARGET) NEIGHBOUR_TARGET=$(NEIGHBOUR_TARGET) OUT_DIR=$(FLAT_DIR)/$(2) \
 		/usr/bin/time -f "%e s, %M kB" -o $(FLAT_DIR)/$(2)/run.time \
 		sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(FLAT_DIR)/$(2)/run.log 2>&1 || true

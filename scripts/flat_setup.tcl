@@ -1,4 +1,4 @@
-foreach name {CORNER SDC_FILES TOP_NETLIST TILE_NETLIST TILE_SPEF TOP_SPEF OUT_DIR} {
+foreach name {CORNER SDC_FILES TOP_NETLIST TILE_NETLIST TILE_SPEF TOP_SPEF REFERENCE_FILE OUT_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
@@ -15,6 +15,7 @@ set top_netlist $::env(TOP_NETLIST)
 set tile_netlist $::env(TILE_NETLIST)
 set tile_spef $::env(TILE_SPEF)
 set top_spef $::env(TOP_SPEF)
+set reference_file $::env(REFERENCE_FILE)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
@@ -27,7 +28,7 @@ for {set k 0} {$k < $tile_count} {incr k} {
 # inputs
 # The buffer macro has a typical view only. The constraints derate it.
 set libraries [concat [corner_libs $corner_name] [list $kit/lib/NLDM/$sram_cell.lib]]
-set inputs [concat $libraries [list $top_netlist $tile_netlist $tile_spef] $sdc_files]
+set inputs [concat $libraries [list $top_netlist $tile_netlist $tile_spef $reference_file] $sdc_files]
 if {$top_spef ne "none"} {
     lappend inputs $top_spef
 }
@@ -145,9 +146,39 @@ close $handle
 puts "incompletely annotated drivers: [llength $incomplete(tile)] in tiles, [llength $incomplete(top)] in the top"
 
 # constraints
-# The port delays count from the mean clock arrival, which needs the propagated tree and the parasitics.
+# The port delays count from a register near the mean clock arrival. Sign-off picks it in the top alone, where the
+# tiles and buffer macros are black boxes, and here every register of the flat netlist would count. The pin that
+# sign-off's helper picks in the top alone (scripts/flat_reference.tcl) is put in place of the helper's call.
+set handle [open $reference_file]
+set references {}
+foreach line [split [string trim [read $handle]] \n] {
+    regexp {^(\S+) (.+)$} $line -> clock name
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "reference pin $name of $clock is not in the flat netlist"
+    }
+    dict set references $clock $pin
+}
+close $handle
+
+proc reference_of {clock} {
+    if {![dict exists $::references $clock]} {
+        error "no reference pin for $clock in $::reference_file"
+    }
+    return [list -clock $clock -reference_pin [dict get $::references $clock]]
+}
+
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {[regsub -all {\[at_mean_arrival (\S+)\]} $text {[reference_of \1]} text]} {
+        set sdc $out_dir/[file tail $sdc]
+        set handle [open $sdc w]
+        puts -nonewline $handle $text
+        close $handle
+    }
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]

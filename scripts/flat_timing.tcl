@@ -91,6 +91,7 @@ lappend lines "flat timing of murex_djt, corner $corner, constraints [join $sdc_
 lappend lines "top netlist $top_netlist, tile netlist $tile_netlist"
 lappend lines "tile parasitics $tile_spef, $top_wires"
 lappend lines "drivers without full parasitics: [llength $incomplete(tile)] in tiles, [llength $incomplete(top)] in the top"
+lappend lines "port budgets from [join [lmap {clock pin} $references {string cat [get_full_name $pin] " ($clock)"}] {, }]"
 lappend lines ""
 lappend lines [format "%-12s %12s %10s %12s %10s" group setup_ps violators hold_ps violators]
 foreach row $rows {
