@@ -83,8 +83,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The south strip could not carry the outputs.
      - serious
      - 316 nets from tile 7's east edge had to run to pins under tile 7 through a 4 um strip with about 175 tracks.
-     - The south strip is 10 um and holds the output registers directly above the pins.
-     - Global route of the top, runs records r07 and r09: no overflow on any layer.
+     - The south strip is 10 um and carries the ranked jets to their pins. The output registers and their repeaters stand in the rows of the 12 um east margin beside tile 7's east pins.
+     - Global route of the top, runs records r07, r09 and r10: no overflow on any layer.
    * - R13
      - Tile cell area underestimated.
      - minor

@@ -186,7 +186,7 @@ Tile. The plan's first estimate was 3,750 flip-flops (0.36 um\ :sup:`2` each as 
 
 On a 145.5 um edge, one pin on every second M4 track (96 nm) gives 1,515 places and one on every second M6 track (128 nm) adds 1,137, so the pins use a third of the places and leave room for the M6 power straps. Every east pin lies at the same offset as its west partner, so each pair faces directly across the channel. The clock pin is on the north edge at the centre. Inside the tile the eight track lanes run as horizontal bands and the ``J`` jets as vertical columns, and the cone test of lane ``k`` and jet ``j`` sits where band ``k`` crosses column ``j``.
 
-South arm. The placed tile is 73.8 x 145.5 um. Eight tiles with seven channels of 8.03 um and a 12.0 um east margin, after 84.0 um of west-arm rows and a channel of 8.02 um to tile 0, give a die 752.5 um wide. Each channel is the smallest width of at least 8 um that keeps the tiles on the 0.192 um period shared by the M4 to M7 tracks, so that the tile pins land on the top's tracks. The arm is 165.8 um tall: a 10.06 um strip along the south side that holds the output registers under tile 7, the tile row, an 8.03 um clock strip along its north side and the 1.08 um core margin. The south strip carries 316 nets from tile 7's east edge to the pins under it, which needs about 175 tracks more than a 4 um strip offers. The east margin beside the tile row has no rows, because it carries those nets down to the strip, and the output registers are then placed under tile 7.
+South arm. The placed tile is 73.8 x 145.5 um. Eight tiles with seven channels of 8.03 um and a 12.0 um east margin, after 84.0 um of west-arm rows and a channel of 8.02 um to tile 0, give a die 752.5 um wide. Each channel is the smallest width of at least 8 um that keeps the tiles on the 0.192 um period shared by the M4 to M7 tracks, so that the tile pins land on the top's tracks. The arm is 165.8 um tall: a 10.06 um strip along the south side, the tile row, an 8.03 um clock strip along its north side and the 1.08 um core margin. The output registers stand in the rows of the 12.0 um east margin beside tile 7's east pins, with the repeaters that take their outputs down to the ranked-jet pins. The south strip carries those 316 nets under tile 7 to the pins, which needs about 175 tracks more than a 4 um strip offers. In an earlier floorplan the margin had no rows and the output registers stood in the south strip, at the end of 150 um of wire that no repeater could break, and those paths missed setup by 35.8 ps.
 
 West arm. The arm is 86.2 x 240.0 um, of which 84.0 um carry rows. Its upper part, above the south arm, is 74.3 um tall and holds the eight buffers (8.36 x 33.6 um each) in two rows of four, with 2.16 um between the rows and at either end. In each row the buffers form two pairs. The west buffer of a pair is mirrored, so that the pins of both face the 12.05 um logic column between them, and the two middle buffers stand back to back. An 8.05 um column lies between the buffers and the west edge, and an 18.4 um column east of them holds the writer beside the track pins. The 524 track pins take every second M4 and M6 track on the 74 um face beside the notch. The feeders, sequencer and jet path are placed in the lower part next to tile 0. The notch is 666.4 x 74.3 um.
 
@@ -206,7 +206,7 @@ The bumps stand on a 21.6 um grid, four pitches of the M8 and M9 straps, with th
 Clock tree
 ----------
 
-``clk`` enters on the west edge. A top-level trunk in the north strip drives the eight tile clock pins through a balanced tree with equal wire length to every tile. The west-arm tree is padded to the trunk delay plus the tile's internal insertion delay, so that tile and top registers are clocked within 100 ps of each other everywhere. The buffers' clock pins join the register tree.
+``clk`` enters on the west edge. A top-level trunk in the clock strip drives the eight tile clock pins through a balanced binary tree with equal wire length to every tile. The west arm's register tree hangs on the west quad of the trunk beside tile 0, and the output registers' tree on the east quad beside tile 7, so that both see the trunk's mix of wire and cell delay and keep their place against the tiles at SS and at FF alike. A padding of weak buffers, which are 1.9 times slower at SS than at FF against the trunk's 1.45, cannot do that over a long stretch. The west arm's own tree is longer than a tile's internal tree, so the pairs of the trunk take a padding of whole buffer stages instead, chosen so that the tile registers and the west arm's registers meet within 30 ps at FF and 100 ps at SS. Each track buffer has a leaf buffer of its own, and the lockup latches into tile 0 a buffer on the west tap.
 
 The 100 ps bound is too loose for the abutments. A feedthrough register drives about 60 um to the next tile, about 70 ps at FF. After the hold time, 8 ps of uncertainty and the OCV share, about 30 ps remain for skew. Neighbouring tiles, and the feeders and tile 0, are therefore held to 30 ps of skew at FF including OCV, by trunk taps that share as much of the path as they can. Any hold still missing is fixed inside the tile on the east-going branch of the feedthrough, where setup has most of a cycle to spare.
 
