@@ -1,6 +1,6 @@
 include = ["signoff/murex_djt.limits.toml", "signoff/murex_djt.bumps.toml"]
 design = "designs/murex_djt.json"
-patience = 4
+patience = 8
 
 # the routed database after the ECO; stage = "final" judges the one before it
 [vars]
