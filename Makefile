@@ -216,14 +216,24 @@ ci:
 
 # sign-off
 # Both levels from the RTL to their GDS, the sign-off command on each, the hand-off views and the project's own
-# checks. The tile's run comes first, since the top's run needs its verdict.
+# checks. The top's run needs the tile's verdict, but its build does not, so with make -j2 the tile's sign-off
+# runs beside the top's build. Each passing run writes its figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 4
 
-signoff: tile-eco
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE)
-	$(MAKE) top-eco handoff
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+.PHONY: signoff-tile signoff-top top-built
+
+signoff: signoff-top
 	$(MAKE) own-checks
+
+signoff-tile: tile-eco
+	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record
+
+top-built: tile-eco
+	$(MAKE) top-eco handoff
+
+signoff-top: signoff-tile top-built
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record
 
 # feed points of the top's bumps, from its power grid
 bumps: $(TOP_RUN)/pdn.odb

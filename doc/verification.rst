@@ -158,6 +158,12 @@ Own checks
    * - ``make handoff-check``
      - The hand-off views of each level against its netlist: every port is a pin of the abstract with its direction and of every timing model, the abstract's size is the die, its outline is the die less the notch, and every output is faster at each faster corner.
      - ``make handoff-check-fault``: a tile abstract without ``rst_west_n``, and timing models with SS and FF swapped.
+   * - ``make vt-share-tile``, ``make vt-share-top``
+     - The SLVT share of the logic cells of each level's database after the ECO, against 35%. Fillers, taps and decaps come in every flavour but hold no logic, and the tiles and SRAMs are macros, so none of them is counted on either side.
+     - ``make vt-share-fault``: a netlist of ten logic cells of which four are SLVT (``tests/cases/vt_share_slvt.v``), with LVT fillers beside them, which must read 40.0% and fail.
+   * - ``make ir-split``
+     - The tile's static drop from its own sign-off run plus the top's from its run, rail by rail, against 3% (1% in a tile and 2% in the top, from the specification, section Layers and power). Each rail's figure is read from sign-off's item for that rail and the worst must equal the run's recorded figure.
+     - ``make ir-split-fault``: a top report with 2.6% on VDD (``tests/cases/ir_split_top.json``), which with the tile's 0.6% makes 3.2% and must fail on VDD alone.
 
 Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off views of both levels, one session for each mode and corner:
 
@@ -175,4 +181,4 @@ Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off v
      - The clock arrival at every register of the eight tiles and the top, against 100 ps of spread overall, and the worst launching and capturing pair with OCV between neighbouring tiles and between the feeders and tile 0, against 30 ps at FF (finding R10).
      - ``make clock-skew-fault``: tile 3's clock cells slowed by half (``tests/cases/flat_skewed.sdc``), which takes the pair of tiles 2 and 3 from 28.0 to 77.0 ps.
 
-The flat session counts the top's port budgets from the mean clock arrival over every register, the tiles' included, which lies later than the mean over the top's own registers that sign-off uses. The top's input registers therefore read hold misses there that sign-off does not confirm (``signoff/pending``).
+The port budgets of the top are counted, as in sign-off, from the mean clock arrival at the top's own port registers: a session of the top alone, with the mode's constraints, finds that mean (``scripts/flat_reference.tcl``), and the flat session uses it. The mean over every register, the tiles' included, lies later and made the top's input registers read hold misses that sign-off does not see.
