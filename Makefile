@@ -221,10 +221,10 @@ ci:
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-tile signoff-top top-built
+.PHONY: signoff-tile signoff-top top-built own-checks-built
 
-signoff: signoff-top
-	$(MAKE) own-checks
+signoff: signoff-top own-checks-built
+	$(MAKE) $(OWN_CHECKS_SIGNOFF)
 
 signoff-tile: tile-eco
 	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record
@@ -235,13 +235,20 @@ top-built: tile-eco
 signoff-top: signoff-tile top-built
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record
 
+# The own checks of the built levels run beside the top's sign-off, on the cores it leaves, and those that read
+# the sign-off reports after it, one at a time. -k runs every check and still fails when one fails.
+own-checks-built: top-built
+	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT) THREADS=$(SIGNOFF_CORES)
+
 # feed points of the top's bumps, from its power grid
 bumps: $(TOP_RUN)/pdn.odb
 	openroad -python -no_splash -exit scripts/bumps.py --odb $< --out signoff/$(TOP).bumps.toml
 
-own-checks: xcheck tile-check top-check handoff-check handoff-check-fault scan-shift-tile scan-shift-top \
-	vt-share-tile vt-share-top vt-share-fault ir-split ir-split-fault \
-	scan-shift-fault flat-timing flat-timing-fault clock-skew clock-skew-fault
+OWN_CHECKS_LAYOUT := xcheck tile-check top-check handoff-check handoff-check-fault scan-shift-tile scan-shift-top \
+	scan-shift-fault vt-share-tile vt-share-top vt-share-fault flat-timing flat-timing-fault clock-skew clock-skew-fault
+OWN_CHECKS_SIGNOFF := ir-split ir-split-fault
+
+own-checks: $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 
 FORCE:
 

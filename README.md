@@ -41,7 +41,7 @@ The RTL is frozen at commit cac4aa1, its last change (the output stage's own res
 
 ## Tools
 
-The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml` and `signoff/murex_djt.toml`, and the misses that are still open are listed in `signoff/pending`. Two rows there start with `tool:`: the command's `[[inserted]]` entry names only ports of the top, so the equivalence and RTL checks cannot be told that the scan stitch feeds tile 0's scan inputs from the top's chains, and the scan shift flush of the assembled top (`make scan-shift-top`) stands in for those four pins.
+The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml` and `signoff/murex_djt.toml`, and the misses that are still open are listed in `signoff/pending`. The scan stitch feeds tile 0's four scan inputs from the top's chains, which the RTL ties low; the top's configuration lists those four pins under `[[inserted]]`, held at 0 in `func`, where a tile reads them only under `scan_en`, and the scan shift flush of the assembled top (`make scan-shift-top`) is their test.
 
 ## Use
 
