@@ -11,7 +11,6 @@ TILE_RUN := $(BUILD)/$(TILE)$(if $(JETS),_j$(JETS))
 TILE_DEFINES := $(if $(JETS),DJT_JETS_PER_TILE=$(JETS))
 TOP := murex_djt
 TOP_RUN := $(BUILD)/$(TOP)
-VIEWS := $(TILE_RUN)/views
 
 export FLOW_HOME THREADS RTL_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -71,26 +70,18 @@ endef
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv $(RTL_DIR)/*.vh))
 
 # tile views
-# The tile after its ECO gives the abstract and the timing models, each corner in a session of its own. An
-# earlier stage can stand in for trials, for example TILE_DB=build/djt_tile/cts.odb.
+# The top's flow reads the tile's hand-off abstract and timing models (mk/handoff.mk), written from the tile after
+# its ECO, each corner in a session of its own, so that the flow and flat timing read the same views. An earlier
+# stage can stand in for trials, for example HANDOFF_TILE_DB=build/djt_tile/cts.odb.
+VIEWS := $(BUILD)/handoff/$(TILE)
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib)
-TILE_DB ?= $(TILE_RUN)/eco.odb
 TILE_ENV = LEVEL=$(TILE) RUN_DIR=$(abspath $(TILE_RUN)) DEFINES="$(TILE_DEFINES)"
 TOP_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(TOP_RUN)) DEFINES="" VIEWS_DIR=$(abspath $(VIEWS)) \
 	TILE_GDS=$(abspath $(TILE_RUN)/eco.gds)
 
-VIEW_ENV = $(TILE_ENV) HANDOFF_DIR=$(abspath $(VIEWS)) HANDOFF_DB=$(abspath $(TILE_DB))
-
-$(TILE_RUN)/stamps/views: $(TILE_DB) FORCE
-	$(call stamp,$< flow/handoff.tcl flow/extract.tcl flow/settings.tcl flow/$(TILE)/settings.tcl flow/common.tcl \
-		constraints/$(TILE).func.sdc)
-
-$(VIEWS)/$(TILE).lef: $(TILE_RUN)/stamps/views | $(KIT_COPIES)
-	$(call run_stage,$(TILE_RUN),views_lef,env $(VIEW_ENV) VIEW=lef $(OPENROAD) flow/handoff.tcl)
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/$(TILE)_$(corner).lib: $(TILE_RUN)/stamps/views | $(KIT_COPIES) ; \
-	$$(call run_stage,$(TILE_RUN),views_$(corner),env $(VIEW_ENV) VIEW=$(corner) $(OPENROAD) flow/handoff.tcl)))
+# The hand-off rules name the tile's database by absolute path and so never start its flow; the top's flow does.
+$(VIEW_FILES): | $(TILE_RUN)/eco.odb
 
 # stage rules of one level
 # $(1) level, $(2) run folder, $(3) environment, $(4) inputs that every stage after synthesis reads, $(5)
@@ -102,25 +93,25 @@ $(1)_FLOW := $$($(1)_SETTINGS) flow/common.tcl $$(wildcard constraints/$(1).*.sd
 $(2)/stamps/synth: FORCE
 	$$(call stamp,$$(RTL_FILES) flow/synth.tcl flow/abc.script $$($(1)_SETTINGS),$(5))
 
-$(2)/stamps/floorplan: $(2)/synth.v FORCE
+$(2)/stamps/floorplan: $(2)/synth.v $(4) FORCE
 	$$(call stamp,$$< flow/floorplan.tcl flow/scan.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/outline.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/pdn: $(2)/floorplan.odb FORCE
+$(2)/stamps/pdn: $(2)/floorplan.odb $(4) FORCE
 	$$(call stamp,$$< flow/pdn.tcl $$(wildcard flow/$(1)/pdn.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/global_place: $(2)/pdn.odb FORCE
+$(2)/stamps/global_place: $(2)/pdn.odb $(4) FORCE
 	$$(call stamp,$$< flow/global_place.tcl flow/gpl_checks.tcl flow/scan.tcl $$(wildcard flow/$(1)/global_place.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/place: $(2)/global_place.odb FORCE
+$(2)/stamps/place: $(2)/global_place.odb $(4) FORCE
 	$$(call stamp,$$< flow/place.tcl flow/image.py $$(wildcard flow/$(1)/place.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/cts: $(2)/place.odb FORCE
+$(2)/stamps/cts: $(2)/place.odb $(4) FORCE
 	$$(call stamp,$$< flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/route: $(2)/cts.odb FORCE
+$(2)/stamps/route: $(2)/cts.odb $(4) FORCE
 	$$(call stamp,$$< flow/route.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_FLOW))
 
-$(2)/stamps/finish: $(2)/route.odb FORCE
+$(2)/stamps/finish: $(2)/route.odb $(4) FORCE
 	$$(call stamp,$$< flow/finish.tcl flow/image.py $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/synth.v: $(2)/stamps/synth | $$(KIT_COPIES)
@@ -149,7 +140,7 @@ $(2)/route.odb: $(2)/stamps/route | $$(KIT_COPIES)
 $(2)/final.odb: $(2)/stamps/finish | $$(KIT_COPIES)
 	$$(call run_stage,$(2),finish,env $(3) $$(OPENROAD) flow/finish.tcl)
 
-$(2)/stamps/eco: $(2)/final.odb FORCE
+$(2)/stamps/eco: $(2)/final.odb $(4) FORCE
 	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/eco.odb: $(2)/stamps/eco | $$(KIT_COPIES)
@@ -230,7 +221,8 @@ signoff-tile: tile-eco
 	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record
 
 top-built: tile-eco
-	$(MAKE) top-eco handoff
+	$(MAKE) top-eco
+	$(MAKE) handoff
 
 signoff-top: signoff-tile top-built
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record
