@@ -25,9 +25,9 @@ model = ["tb/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "djt_tile"
-lef = "build/djt_tile/views/djt_tile.lef"
+lef = "build/handoff/djt_tile/djt_tile.lef"
 gds = "build/djt_tile/eco.gds"
-lib = { slow = "build/djt_tile/views/djt_tile_SS.lib", fast = "build/djt_tile/views/djt_tile_FF.lib", typical = "build/djt_tile/views/djt_tile_TT.lib" }
+lib = { slow = "build/handoff/djt_tile/djt_tile_SS.lib", fast = "build/handoff/djt_tile/djt_tile_FF.lib", typical = "build/handoff/djt_tile/djt_tile_TT.lib" }
 
 # drivers and loads assumed at every port (doc/interface.rst, Electrical assumptions)
 [[timing.port]]
