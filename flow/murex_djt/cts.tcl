@@ -163,11 +163,16 @@ add_clock_buffer clock_west $trunk_buffer $west_x [strip_row 6] [$block findNet 
 
 # lockup latches into tile 0
 # They take the west tap, which arrives with tile 0's pin, through a buffer of their own in the clock strip
-# above tile 0's west edge. The west arm's rows beside them are full, and the legaliser carried a buffer put
-# there 330 um east.
-set lockup_net [new_clock_net clock_lockup]
+# above tile 0's west edge. The west arm's rows beside them were full in an earlier build, and the legaliser
+# carried a buffer put there 330 um east. From the strip alone the latches' wire runs 130 um down tile 0's west
+# edge (99 ps of clock slew at TT, run r11), so a second buffer drives them from their middle, a few microns into
+# the west arm, where the rows have room once the placement is legal.
+set strip_net [new_clock_net clock_lockup_strip]
 set lockup_x [expr {[ord::dbu_to_microns [[[[lindex $tile_clock_pins 0] getInst] getBBox] xMin]] + 2.0}]
-add_clock_buffer clock_lockup $trunk_buffer $lockup_x [strip_row 2] $west_net $lockup_net
+add_clock_buffer clock_lockup_strip $trunk_buffer $lockup_x [strip_row 2] $west_net $strip_net
+lassign [centroid $lockup_clock_pins] latch_x latch_y
+set lockup_net [new_clock_net clock_lockup]
+add_clock_buffer clock_lockup $trunk_buffer [expr {$latch_x - 4.0}] $latch_y $strip_net $lockup_net
 foreach iterm $lockup_clock_pins {
     $iterm connect $lockup_net
 }
@@ -419,7 +424,10 @@ if {$free_root ne ""} {
 # output registers against the west arm
 # Sign-off holds every register on a port path within 5% of the period of their mean, and these are mostly the
 # west arm's input registers and the output registers. The east feed gets weak buffers until the east's mean
-# arrival comes closest to the west arm's at both corners.
+# arrival comes closest to the west arm's at both corners. On the extracted wires of run r11 the east group came
+# 29 ps (SS) and 16 ps (FF) later against the west arm than this estimate gave, so the estimate is corrected
+# by that much.
+set east_lag {ss 29.0 ff 16.0}
 set east_input [[$block findInst clock_east_buffer] findITerm A]
 set east_from [lmap value [[$block findInst clock_east_feed_buffer] getLocation] {ord::dbu_to_microns $value}]
 set east_to [lmap value [[$block findInst clock_east_buffer] getLocation] {ord::dbu_to_microns $value}]
@@ -428,7 +436,8 @@ proc east_score {count} {
     set figures [clock_figures]
     set score 0
     foreach corner $::corners {
-        set gap [expr {[lindex [dict get $figures $corner west] 1] - [lindex [dict get $figures $corner east] 1]}]
+        set gap [expr {[lindex [dict get $figures $corner west] 1] - [lindex [dict get $figures $corner east] 1] \
+            - [dict get $::east_lag $corner]}]
         dict set ::east_gaps $count $corner $gap
         set score [expr {max($score, abs($gap))}]
     }

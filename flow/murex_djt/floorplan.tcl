@@ -198,3 +198,16 @@ place_ports $ports [slots M4 [expr {$tile_bottom + 20}] [expr {$tile_top - 20}]]
 set ports [list cfg_clk cfg_rst_n cfg_in cfg_shift cfg_update cfg_out [lindex [port_bits scan_in] 4] [lindex [port_bits scan_out] 4]]
 place_ports $ports [slots M4 [expr {$arm_top + 20}] [expr {$core_top - 20}]] west
 
+# tie cells
+# Synthesis leaves one tie-high cell for the whole block, whose net runs from the reset synchronisers to every
+# SRAM's write mask (4.95 ns of slew at the synchronisers, run r11). Each load gets a tie cell of its own.
+lassign $tie_high tie_cell tie_pin
+set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+repair_tie_fanout $tie_library/$tie_cell/$tie_pin
+
+# The new cells stand on their loads' pins, off the rows, so the global placer places them like the rest.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_cell} {
+        $inst setPlacementStatus UNPLACED
+    }
+}
