@@ -425,9 +425,9 @@ if {$free_root ne ""} {
 # Sign-off holds every register on a port path within 5% of the period of their mean, and these are mostly the
 # west arm's input registers and the output registers. The east feed gets weak buffers until the east's mean
 # arrival comes closest to the west arm's at both corners. On the extracted wires of run r11 the east group came
-# 29 ps (SS) and 16 ps (FF) later against the west arm than this estimate gave, so the estimate is corrected
+# 27 ps (SS) and 16 ps (FF) later against the west arm than this estimate gave, so the estimate is corrected
 # by that much.
-set east_lag {ss 29.0 ff 16.0}
+set east_lag {ss 27.0 ff 16.0}
 set east_input [[$block findInst clock_east_buffer] findITerm A]
 set east_from [lmap value [[$block findInst clock_east_feed_buffer] getLocation] {ord::dbu_to_microns $value}]
 set east_to [lmap value [[$block findInst clock_east_buffer] getLocation] {ord::dbu_to_microns $value}]
