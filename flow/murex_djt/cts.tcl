@@ -170,10 +170,16 @@ add_clock_buffer clock_west $trunk_buffer $west_x [strip_row 6] [$block findNet 
 set strip_net [new_clock_net clock_lockup_strip]
 set lockup_x [expr {[ord::dbu_to_microns [[[[lindex $tile_clock_pins 0] getInst] getBBox] xMin]] + 2.0}]
 add_clock_buffer clock_lockup_strip $trunk_buffer $lockup_x [strip_row 2] $west_net $strip_net
-lassign [centroid $lockup_clock_pins] latch_x latch_y
+set tile0_lockup_pins {}
+foreach iterm $lockup_clock_pins {
+    if {[lindex [[$iterm getInst] getLocation] 0] < $tile_row_centre} {
+        lappend tile0_lockup_pins $iterm
+    }
+}
+lassign [centroid $tile0_lockup_pins] latch_x latch_y
 set lockup_net [new_clock_net clock_lockup]
 add_clock_buffer clock_lockup $trunk_buffer [expr {$latch_x - 4.0}] $latch_y $strip_net $lockup_net
-foreach iterm $lockup_clock_pins {
+foreach iterm $tile0_lockup_pins {
     $iterm connect $lockup_net
 }
 
