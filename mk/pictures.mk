@@ -1,12 +1,14 @@
-# Pictures for the documents, drawn from the built databases and the sign-off runs. They are committed under
-# doc/images with this file as their generator, so that readers without a build folder see them.
+# The pictures are committed under doc/images, since readers see no build folder.
 BUILD ?= build
 IMAGES := doc/images
 PICTURE := openroad -python -no_splash -exit scripts/layout_picture.py
-# The ir check analyses the drop at the slow corner, 0.63 V, against 1% in a tile and 2% in the top.
+# sign-off's ir check runs at SS, 0.63 V
 IR_SUPPLY := 0.63
 IR_LIMIT_djt_tile := 1
 IR_LIMIT_murex_djt := 2
+# The tile is drawn in bins of 1 um, the top in bins of 2 um.
+IR_BIN_djt_tile := 1
+IR_BIN_murex_djt := 2
 
 .PHONY: pictures layout-pictures ir-maps
 
@@ -20,4 +22,4 @@ layout-pictures:
 ir-maps:
 	$(foreach level,djt_tile murex_djt,$(foreach rail,VDD VSS,\
 		python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$(level)/ir/$(rail).voltage.csv --rail $(rail) \
-		--supply $(IR_SUPPLY) --limit-pct $(IR_LIMIT_$(level)) --out $(IMAGES)/$(level)_ir_$(rail).png &&)) true
+		--supply $(IR_SUPPLY) --limit-pct $(IR_LIMIT_$(level)) --bin-um $(IR_BIN_$(level)) --out $(IMAGES)/$(level)_ir_$(rail).png &&)) true

@@ -117,6 +117,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      -
      - 180,610 (die)
      - r10_top_clock_balance.rst
+   * - r11
+     - djt_tile and murex_djt
+     - rebuilt from an empty build folder, full sign-off of both levels
+     - tile +4.8, top +20.7 (sign-off)
+     - 0
+     - tile +2.6, top +4.9 (sign-off)
+     - 0
+     - 0 (both levels)
+     - 10,735 and 180,630 (die)
+     - r11_rebuild_signoff.rst
 
 Other records:
 

@@ -1,10 +1,3 @@
-"""Draws the static drop map of one supply net from the node voltages of a sign-off ir run.
-
-The ir check writes NET.voltage.csv, one row for each node of the net's grid with its layer, place and voltage. The
-map bins the nodes of the lowest layer, where the cells take their current, and colours each bin by its worst
-drop, from white at no drop through yellow and red to black at the limit and beyond. A bar at the foot gives the
-scale. The script fails on a missing file, a header it does not know or a file without nodes on the layer.
-"""
 import argparse
 import csv
 import struct
@@ -18,7 +11,6 @@ def fail(text):
 
 
 def column(header, *names):
-    """The index of the first column whose name starts with one of names."""
     for index, title in enumerate(header):
         if title.strip().lower().startswith(names):
             return index
@@ -49,7 +41,7 @@ def read_nodes(path, layer):
 
 
 def colour(fraction):
-    """White to yellow to red to black as the drop goes from none to the limit."""
+    # white at no drop, then yellow and red, black at the limit
     fraction = min(max(fraction, 0.0), 1.0)
     if fraction < 1 / 3:
         step = 3 * fraction
@@ -84,10 +76,11 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True, help="the drop that is drawn black")
     parser.add_argument("--layer", default="M1")
     parser.add_argument("--bin-um", type=float, default=2.0)
-    parser.add_argument("--pixels-per-bin", type=int, default=4)
+    parser.add_argument("--pixels", type=int, default=800, help="about this many pixels on the longer side")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    # the cells draw their current from the lowest layer
     nodes = read_nodes(arguments.voltages, arguments.layer)
     ideal = arguments.supply if arguments.rail == "VDD" else 0.0
     limit = arguments.limit_pct / 100 * arguments.supply
@@ -101,7 +94,7 @@ def main():
         key = (int((x - x0) / arguments.bin_um), int((y - y0) / arguments.bin_um))
         worst[key] = max(worst.get(key, 0.0), abs(ideal - volts))
 
-    scale = arguments.pixels_per_bin
+    scale = max(1, arguments.pixels // max(columns, rows))
     bar = 6 * scale
     width, height = columns * scale, rows * scale + bar
     grey = (200, 200, 200)

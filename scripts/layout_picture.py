@@ -54,6 +54,8 @@ kinds = [
     (("BUF", "INV"), bytes((64, 150, 255))),
     (("",), bytes((60, 170, 90))),
 ]
+# clock buffers and gates, drawn a little larger to show the tree
+clock_colour = bytes((255, 120, 0))
 blocks = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -62,6 +64,10 @@ for inst in block.getInsts():
         continue
     if master.isBlock():
         blocks.append(inst)
+        continue
+    if any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+           for iterm in inst.getITerms()):
+        fill(inst.getBBox(), clock_colour, grow=1)
         continue
     for patterns, colour in kinds:
         if any(pattern in name for pattern in patterns):

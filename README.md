@@ -2,32 +2,34 @@
 
 murex-djt is a displaced-jet track-counting trigger engine for one phi sector of a Level-1 correlator, hardened in ASAP7 at 1.12 GHz. Every 28 cycles it takes the 224 tracks of a bunch crossing and 16 calorimeter jets, counts the prompt and displaced tracks inside each jet's cone, applies the displaced-jet cuts and sends out the four highest-pT passing jets. It has two levels: eight identical tiles `djt_tile` in a row, and the top `murex_djt` with the eight track buffers, the feeders, the control and the configuration ring, on an L-shaped outline.
 
-![murex_djt routed: the west arm with the eight track buffers, the tile row across the south arm and the notch above it](doc/images/murex_djt_final.png)
+![murex_djt routed: the eight track buffers in the upper west arm, the tile row across the south arm, the clock strip above it and the output stage beside tile 7](doc/images/murex_djt_final.png)
 
-The routed and filled top of run r09: the eight track buffers in the upper west arm, the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels, and the blocked notch in the north-east corner. `doc/images/djt_tile_final.png` shows the routed and filled tile, and `doc/images/murex_djt_place.png` the top after placement (run r04). The pictures are drawn by `flow/image.py` from the databases.
+The routed top after its ECO (run r11): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
 
-The tile is signed off: its full run ends in SIGNOFF PASS (27 checks, run r08). The top is routed to GDS and has had a full sign-off run, which leaves the misses listed in `signoff/pending` and below, so the design as a whole is **not signed off**. The table gives each target with the figure measured and the run that measured it (records in `runs/`).
+Both levels were rebuilt from an empty build folder in run r11. The tile is signed off: its run ends in SIGNOFF PASS (27 checks). The top's run passes every check but `electrical` (the tie-high net of the reset synchronisers) and `clocks` (the output registers' arrival and the lockup latches' clock slew), so the design as a whole is **not signed off**. The misses, their causes and the fixes built into the next top run are in `runs/r11_rebuild_signoff.rst`, and `signoff/pending` lists what is open. The figures come from commit 7b902ec (both levels) unless the table says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 893 ps at SS and FF with 5% OCV, both modes | met after the ECO: setup +4.8 ps (func SS), hold +2.6 ps (shift FF), +4.7 ps (func FF) at sign-off | r08 |
-| Clock, top | as the tile | hold met in both modes after the ECO; setup -35.8 ps on 5 paths from tile 7 to the output registers (long wires with one buffer) | r09 |
-| Throughput | one crossing every 28 cycles | 28 cycles between results | testbench `workload` |
-| Latency | 64 cycles at most | 47 cycles | testbench `workload` |
-| Tile size | about 24,000 cells (ceiling 48,000) | 45,144 cells synthesized at `J = 2` | r01, r08 |
-| Top size | about 12,000 cells | 12,763 cells synthesized, 14,185 placed | r09 |
-| Starting utilization | 54% per tile | 54.0% at floorplan, 59.1% routed | r03, r08 |
-| Channels | 10 um at most | 8.03 um between tiles, 8.02 um to tile 0 | r04 |
-| SLVT share | 35% of cells at most | tile 33.0%, top 24.1% after placement | r03, r09 |
-| Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs | `make tile-check` |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r08, r09 |
-| Static IR drop | 1% in a tile, 2% in the top | tile 0.30% (1.89 mV); top 13.4% on VDD and 27.1% on VSS at the upper track buffers, fed from the stated bumps | r08, r09 |
-| Clock skew | 100 ps overall, 30 ps between neighbours | tile 29.3 ps inside, port registers within 16.6 ps of their mean; top port registers up to 142 ps from their mean at SS, and the west arm's registers over 229 ps at SS on the placement estimate | r08, r09 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r08, r09 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20, tile 27 of 30 and 17 of 20 | r02, r08 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: full run, misses in slack, electrical, clocks and IR, and two `tool:` rows | r08, r09 |
-| Flat timing, tile to tile and top to tile | met at SS and FF | every tile-to-tile and top-to-tile-0 path met at SS in `func` (setup +82 ps, hold +160 ps at least); tile 7 to the output registers -32.8 ps | r09 |
-| Scan shift through every chain | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r09 |
+| Clock, tile | 893 ps at SS and FF with 5% OCV, both modes | setup +4.8 ps (`func`, SS), hold +2.6 ps (`shift`, FF) in sign-off | r11 |
+| Clock, top | as the tile | setup +20.7 ps (`func`, SS), hold +4.9 ps (`shift`, FF) in sign-off | r11 |
+| Throughput | one crossing every 28 cycles | 28 cycles between results | r11, testbench `workload` |
+| Latency | 64 cycles at most | 47 cycles | r11, testbench `workload` |
+| Tile size | about 24,000 cells (ceiling 48,000) | 45,144 cells synthesized at `J = 2` | r01, r11 |
+| Top size | about 12,000 cells | 12,763 cells synthesized, 14,226 placed | r11 |
+| Die area | tile 10,800 um2, top 183,000 um2 | tile 10,735 um2, top 180,630 um2 | r11 |
+| Starting utilization | 54% per tile | 53.9% at floorplan, 56.4% placed | r11, `make tile-check` |
+| Channels | 10 um at most | 8.03 um between tiles, 8.02 um to tile 0 | r11, `make top-check` |
+| SLVT share | 35% of logic cells at most | tile 31.7%, top 19.2% after the ECO | r11, `make vt-share-tile`, `make vt-share-top` |
+| Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs on each of the 7 abutments | r11, `make tile-check`, `make top-check` |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r11 |
+| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.92% and 1.84%, 2.22% and 2.11% together | r11, `make ir-split` |
+| Clock skew | 100 ps overall, 30 ps between neighbours at FF with OCV | missed: 211.6 ps overall at SS (tile 0's lockup latches at 408 ps against 620 ps for the latest register); 21.1 to 47.3 ps between neighbours at FF, four of eight crossings over 30 ps | r11, `make clock-skew` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r11 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20, tile 27 of 30 and 17 of 20 | r11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top: `electrical` and `clocks` fail | r11 |
+| Flat timing, tile to tile and top to tile | met at SS and FF in both modes | met: setup +20.7 ps (SS) and hold +4.1 ps (FF) overall, tile 7 to the output registers +157.0 ps and +16.0 ps | r11, `make flat-timing` |
+| Scan shift through every chain | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r11, `make scan-shift-top` |
+| Four-state reset | no unknown control output after reset | passes | r11, `make xcheck` |
 
 The RTL is frozen at commit cac4aa1, its last change (the output stage's own reset register, from the top's global route). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -54,7 +56,8 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 | Target | Builds |
 |---|---|
 | `make tile-eco`, `make top-eco` | each level from its RTL through routing, fill, GDS and the ECO stage, under `build/` |
-| `make signoff` | both levels to GDS, `signoff run` on each, the hand-off views and every own check |
+| `make -k -j2 signoff` | both levels to GDS, `signoff run` on each (the tile's beside the top's build), the hand-off views and every own check |
+| `make pictures` | the layout pictures and the drop maps of both levels, into `doc/images` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make own-checks` | the project's own checks on the built levels, each with its fault demonstration |
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush of the routed tile and of the assembled top |
