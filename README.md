@@ -33,6 +33,15 @@ Both levels were rebuilt from an empty build folder in run r11. The tile is sign
 
 The RTL is frozen at commit cac4aa1, its last change (the output stage's own reset register, from the top's global route). Later RTL changes need a reason from a report, a review or a failing test.
 
+## Known limitations
+
+- Clock skew between neighbouring tiles at FF with OCV is over its 30 ps target where the tiles' clock paths part at a quad or at the centre of the trunk (up to 47.3 ps mean, run r11). Flat timing meets hold on those crossings with 65 ps or more at FF. The trunk would need neighbouring taps that part lower down.
+- The east feed's padding search corrects its placement estimate by the lag that extraction showed in run r11 (27 ps at SS, 16 ps at FF). A change to the output stage or the trunk needs the lag measured again.
+- The tile's timing models of run r11 give each output pin the capacitance of the tile's own wire to it, which the arcs already hold, so the top counts that wire twice: against flat timing they read up to 23.8 ps more hold slack on pins with long output wires. They are also written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which is worth up to 11 ps on three inputs. Flat timing, which meets both checks on every crossing, is the reference between the levels.
+- The finish stage's timing summary reads the extractor's parasitics once for both corners, so its hold figure is only indicative. The ECO stage extracts each corner from SPEF and is the reference before sign-off.
+- Fill and streaming are written out in both `flow/finish.tcl` and `flow/eco.tcl`, and `tb/asap7_sequential_cells.v` repeats the body of each flop model for its drive strengths.
+- The bump array of 21.6 um with 16 um pads is the specification's assumption, not a package rule.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking and budgets.
