@@ -127,6 +127,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0 (both levels)
      - 10,735 and 180,630 (die)
      - r11_rebuild_signoff.rst
+   * - r12
+     - murex_djt
+     - floorplan to ECO with own tie cells and the east feed's lag, full sign-off
+     - +23.0 (flat, SS)
+     - 0
+     - +4.1 (flat, FF)
+     - 0
+     -
+     - 180,630 (die)
+     - r12_top_ties_clocks.rst
 
 Other records:
 
