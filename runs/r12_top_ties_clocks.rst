@@ -47,6 +47,6 @@ Sign-off
 - ``result_valid`` is one of the output stage's free-running registers, which pass three buffers in place of the clock gate, its driver and a leaf. That branch arrives 57 ps (SS) and 36 ps (FF) before the gated output registers, a gap that one padding buffer on the east feed hid in run r11.
 - One leaf buffer drives 38 output registers along 94 um of the east margin beside tile 7. The leaves were cut at 40 registers along x, which suits the south strip but not a column.
 
-Every other check passed (``drc`` is reported below when the run ends). Flat timing meets setup and hold in both modes at SS and FF: +23.0 ps and +20.7 ps at SS and +212.1 ps and +4.1 ps at FF overall, and tile 7 to the output registers +146.8 ps of setup at SS and +20.1 ps of hold at FF. The scan shift of the assembled top passes on all five chains, and the SLVT share of the top is 18.7%. Clock skew still misses: 146.0 ps over all registers at SS, from tile 0's lockup latches at 452 ps to 598 ps, and at FF with OCV tile1_tile2 (36.4 ps mean, 42.4 ps worst pair), tile3_tile4 (43.6, 49.7), tile5_tile6 (29.5, 36.0) and top_tile0 (33.4, 43.7) are over 30 ps, while the tiles that share a pair buffer stay at 21.5 ps and 27.6 ps.
+Every other check passed, 29 in all (``SIGNOFF FAIL murex_djt: 29 passed; failed: clocks``), ``drc``, ``levels`` and ``faults`` among them. Flat timing meets setup and hold in both modes at SS and FF: +23.0 ps and +20.7 ps at SS and +212.1 ps and +4.1 ps at FF overall, and tile 7 to the output registers +146.8 ps of setup at SS and +20.1 ps of hold at FF. The scan shift of the assembled top passes on all five chains, the SLVT share of the top is 18.7%, and the drop is 1.75% on VDD and 1.72% on VSS (2.05% and 1.99% with the tile's). Clock skew still misses: 146.0 ps over all registers at SS, from tile 0's lockup latches at 452 ps to 598 ps, and at FF with OCV tile1_tile2 (36.4 ps mean, 42.4 ps worst pair), tile3_tile4 (43.6, 49.7), tile5_tile6 (29.5, 36.0) and top_tile0 (33.4, 43.7) are over 30 ps, while the tiles that share a pair buffer stay at 21.5 ps and 27.6 ps.
 
 The next run pads the free branch to the gated registers' mean, cuts each band's leaves along its longer side at 20 registers, and pads tile 0's lockup latches to the west arm's mean.

@@ -6,7 +6,7 @@ murex-djt is a displaced-jet track-counting trigger engine for one phi sector of
 
 The routed top after its ECO (run r11): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
 
-Both levels were rebuilt from an empty build folder in run r11, and the top again in run r12 with a tie cell for each constant load and a corrected output clock feed. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top's run r12 passes every check that had finished when this was written but `clocks`, where one free-running output register arrives 59 ps before the port registers' mean (limit 44.65 ps) and one clock leaf in the east margin reaches 69.5 ps of slew at TT (limit 60 ps), so the design as a whole is **not signed off**. The causes and the fixes for the next run are in `runs/r12_top_ties_clocks.rst`, and `signoff/pending` lists what is open. The tile's figures come from commit 7b902ec, the top's from commit 44db7b9.
+Both levels were rebuilt from an empty build folder in run r11, and the top again in run r12 with a tie cell for each constant load and a corrected output clock feed. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top's run r12 passes every check but `clocks` (29 passed, DRC and LVS included), where one free-running output register arrives 59 ps before the port registers' mean (limit 44.65 ps) and one clock leaf in the east margin reaches 69.5 ps of slew at TT (limit 60 ps), so the design as a whole is **not signed off**. The causes and the fixes for the next run are in `runs/r12_top_ties_clocks.rst`, and `signoff/pending` lists what is open. The tile's figures come from commit 7b902ec, the top's from commit 44db7b9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Both levels were rebuilt from an empty build folder in run r11, and the top agai
 | SLVT share | 35% of logic cells at most | tile 31.7%, top 18.7% after the ECO | r11, r12, `make vt-share-tile`, `make vt-share-top` |
 | Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs on each of the 7 abutments | r11, `make tile-check`, `make top-check` |
 | Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r11 |
-| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.92% and 1.84%, 2.22% and 2.11% together | r11, `make ir-split` |
+| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.75% and 1.72%, 2.05% and 1.99% together | r11, r12, `make ir-split` |
 | Clock skew | 100 ps overall, 30 ps between neighbours at FF with OCV | missed: 146.0 ps overall at SS (tile 0's lockup latches at 452 ps against 598 ps for the latest register); 21.0 to 43.6 ps mean between neighbours at FF, four of eight crossings over 30 ps | r12, `make clock-skew` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r11 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20, tile 27 of 30 and 17 of 20 | r11 |
