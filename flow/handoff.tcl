@@ -397,6 +397,20 @@ if {[llength [all_clocks]] != 1} {
         }
     }
     set text [join $rewritten \n]
+
+    # The writer gives each output pin the load of its own wire to the port, which the arcs above now hold, so
+    # the level above would count that wire twice.
+    set lines {}
+    set output 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+            set output [expr {$direction eq "output"}]
+        } elseif {$output && [regexp {^(\s*capacitance : )[0-9.eE+-]+;} $line -> head]} {
+            set line "${head}0;"
+        }
+        lappend lines $line
+    }
+    set text [join $lines \n]
 }
 file delete $run/${design}_$view.spef
 

@@ -427,6 +427,32 @@ if {$free_root ne ""} {
     pad_chain clock_free_pad $free_pads [$free_root getNet] [list $free_root] $location $location
 }
 
+# lockup latches against the west arm
+# On the west tap alone the latches arrived 150 ps before the west arm's registers (run r11), and the overall
+# spread of the registers is held to 100 ps. They open on the falling edge and pass their data to tile 0 half a
+# cycle later, so they can arrive with the west arm. Weak buffers go ahead of their own buffer until they come
+# closest to the west arm's mean at the fast corner.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure $clock_port] name pins means
+set lockup_times {}
+set west_times {}
+dict for {pin corner_times} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set time [sta::time_sta_ui [dict get $corner_times $hold_corner]]
+    if {[lsearch -exact [lmap iterm $tile0_lockup_pins {$iterm getInst}] $inst] >= 0} {
+        lappend lockup_times $time
+    } elseif {[lindex [$inst getLocation] 0] < $tile_row_centre} {
+        lappend west_times $time
+    }
+}
+set lockup_gap [expr {[tcl::mathop::+ {*}$west_times] / [llength $west_times] \
+    - [tcl::mathop::+ {*}$lockup_times] / [llength $lockup_times]}]
+set lockup_pads [expr {max(0, round($lockup_gap / $stage_delay))}]
+set lockup_input [[$block findInst clock_lockup_buffer] findITerm A]
+pad_chain clock_lockup_pad $lockup_pads $strip_net [list $lockup_input] \
+    [lmap value [[$block findInst clock_lockup_strip_buffer] getLocation] {ord::dbu_to_microns $value}] \
+    [lmap value [[$block findInst clock_lockup_buffer] getLocation] {ord::dbu_to_microns $value}]
+
 # output registers against the west arm
 # Sign-off holds every register on a port path within 5% of the period of their mean, and these are mostly the
 # west arm's input registers and the output registers. The east feed gets weak buffers until the east's mean
@@ -465,6 +491,7 @@ puts $handle [format "padding        west %d, each pair %d x %s, %.1f ps each at
     [expr {max(0, -$pad_count)}] $pad_buffer $stage_delay $hold_corner]
 puts $handle [format "free padding   %d x %s" $free_pads $pad_buffer]
 puts $handle [format "east padding   %d x %s" $east_pads $pad_buffer]
+puts $handle [format "lockup padding %d x %s, %.1f ps before it at %s" $lockup_pads $pad_buffer $lockup_gap $hold_corner]
 foreach corner $corners {
     puts $handle [format "%-3s tile pins   %s ps" $corner [join [lmap value [dict get $figures $corner tiles] \
         {format %.1f $value}]]]
