@@ -187,7 +187,7 @@ foreach iterm $tile0_lockup_pins {
 # A buffer beside the last pair's buffer feeds them through the east margin, so that the long drop hangs on no
 # tile's net. Their clock gate gets a short tree of its own, with a driver for each band of registers and leaf
 # buffers along it.
-set east_leaf_size 40
+set east_leaf_size 20
 foreach iterm $east_clock_pins {
     set gate [$iterm getInst]
     if {![string match $clock_gate_pattern [[$gate getMaster] getName]]} {
@@ -220,6 +220,15 @@ foreach iterm $east_clock_pins {
     dict for {band members} $bands {
         set spine_net [new_clock_net clock_gate_${gate_name}_band$band]
         add_clock_buffer clock_gate_${gate_name}_band$band $trunk_strong $x $y $gated_net $spine_net
+        # The south strip's registers lie along x, those in the east margin beside tile 7 along y, so each
+        # band is cut into leaves along its longer side (one leaf for 38 registers over 94 um of the margin gave
+        # 70 ps of clock slew at TT, run r12).
+        set xs [lmap member $members {lindex [[[lindex $member 1] getInst] getLocation] 0}]
+        set ys [lmap member $members {lindex [[[lindex $member 1] getInst] getLocation] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] \
+            > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set members [lmap member $members {list [lindex [[[lindex $member 1] getInst] getLocation] $axis] \
+            [lindex $member 1]}]
         set members [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
         set count [expr {max(1, round(double([llength $members]) / $east_leaf_size))}]
         set size [expr {int(ceil(double([llength $members]) / $count))}]
@@ -482,6 +491,36 @@ while {[set score [east_score [expr {$east_pads + 1}]]] < $best_score} {
     incr east_pads
 }
 east_score $east_pads
+
+# free-running output registers against the gated ones
+# The three buffers of the free branch came 57 ps (SS) and 36 ps (FF) ahead of the gated output registers in
+# run r12, so weak buffers go ahead of them until the two groups' means meet at the fast corner.
+set east_free_pads 0
+if {[llength $free_pins]} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock_port] name pins means
+    set free_insts [lmap iterm $free_pins {$iterm getInst}]
+    set free_times {}
+    set gated_times {}
+    dict for {pin corner_times} $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[lindex [$inst getLocation] 0] < $tile_row_centre} {
+            continue
+        }
+        set time [sta::time_sta_ui [dict get $corner_times $hold_corner]]
+        if {[lsearch -exact $free_insts $inst] >= 0} {
+            lappend free_times $time
+        } else {
+            lappend gated_times $time
+        }
+    }
+    set east_free_gap [expr {[tcl::mathop::+ {*}$gated_times] / [llength $gated_times] \
+        - [tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+    set east_free_pads [expr {max(0, round($east_free_gap / $stage_delay))}]
+    set free_location [lmap value [[$block findInst clock_east_free_0_buffer] getLocation] {ord::dbu_to_microns $value}]
+    pad_chain clock_east_free_pad $east_free_pads $east_net \
+        [list [[$block findInst clock_east_free_0_buffer] findITerm A]] $free_location $free_location
+}
 detailed_placement
 
 # figures of the tree before repair
@@ -491,6 +530,7 @@ puts $handle [format "padding        west %d, each pair %d x %s, %.1f ps each at
     [expr {max(0, -$pad_count)}] $pad_buffer $stage_delay $hold_corner]
 puts $handle [format "free padding   %d x %s" $free_pads $pad_buffer]
 puts $handle [format "east padding   %d x %s" $east_pads $pad_buffer]
+puts $handle [format "east free pad  %d x %s" $east_free_pads $pad_buffer]
 puts $handle [format "lockup padding %d x %s, %.1f ps before it at %s" $lockup_pads $pad_buffer $lockup_gap $hold_corner]
 foreach corner $corners {
     puts $handle [format "%-3s tile pins   %s ps" $corner [join [lmap value [dict get $figures $corner tiles] \
