@@ -494,7 +494,8 @@ east_score $east_pads
 
 # free-running output registers against the gated ones
 # The three buffers of the free branch came 57 ps (SS) and 36 ps (FF) ahead of the gated output registers in
-# run r12, so weak buffers go ahead of them until the two groups' means meet at the fast corner.
+# run r12, so weak buffers go ahead of them until the two groups' means meet at the fast corner. The scan
+# outputs' lockup latches on the same branch open on the falling edge and are not counted.
 set east_free_pads 0
 if {[llength $free_pins]} {
     estimate_parasitics -placement
@@ -509,7 +510,9 @@ if {[llength $free_pins]} {
         }
         set time [sta::time_sta_ui [dict get $corner_times $hold_corner]]
         if {[lsearch -exact $free_insts $inst] >= 0} {
-            lappend free_times $time
+            if {[[$inst getMaster] getName] ne $lockup_latch} {
+                lappend free_times $time
+            }
         } else {
             lappend gated_times $time
         }
