@@ -501,7 +501,7 @@ Hand-off views
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of each mode, as used for sign-off.
 
-Each timing model is written in a session that holds only its own corner's Liberty, because a session with several corners gives every model the slow corner's clock-to-output, which would hide hold misses at the level above. The models come from the functional constraints without ``set_driving_cell``, ``set_load`` and the port delays, since the cells of the level above drive and load the pins and a driving cell or a load in the model would be counted into every arc. The routed wires are extracted and read back before the constraints, so the output ports keep their wires. Clock-to-output is measured from the clock pin and contains the level's own clock tree. Each output has a late arc for setup and an early arc for hold, timed without derates at each load of the table with the wire from the output buffer to the pin; the two arcs carry the SDF conditions ``late`` and ``early`` only to keep them apart. The setup and hold checks of the inputs are taken from the derated slacks, because the level above derates delays and never checks. The tile's models are made with the slews that the top delivers at its pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF). Sampled against flat timing of the assembled top on 24 pins of tiles 3 and 7 (run r11), the models give 1.8 to 23.8 ps more hold slack and, on all but two pins, less setup slack than flat timing. Most of it comes from the capacitance that the model writer puts on each output pin, which is the tile's own wire to the pin and is counted again by the level above although the arcs already hold it. The fixed pin slews add up to 11 ps on three inputs whose neighbours' drivers deliver 55 to 114 ps, and the lumped clock pin about 1 ps. Flat timing (``make flat-timing``) is therefore the reference for the paths between the levels. A model's ``area`` is the cell area of the level, not its footprint. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+Each timing model is written in a session that holds only its own corner's Liberty, because a session with several corners gives every model the slow corner's clock-to-output, which would hide hold misses at the level above. The models come from the functional constraints without ``set_driving_cell``, ``set_load`` and the port delays, since the cells of the level above drive and load the pins and a driving cell or a load in the model would be counted into every arc. The routed wires are extracted and read back before the constraints, so the output ports keep their wires. Clock-to-output is measured from the clock pin and contains the level's own clock tree. Each output has a late arc for setup and an early arc for hold, timed without derates at each load of the table with the wire from the output buffer to the pin; the two arcs carry the SDF conditions ``late`` and ``early`` only to keep them apart. The setup and hold checks of the inputs are taken from the derated slacks, because the level above derates delays and never checks. The tile's models are made with the slews that the top delivers at its pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF). The model writer gives each output pin the capacitance of the level's own wire to the pin, which the arcs already hold, so the models carry no capacitance on output pins. Sampled against flat timing of the assembled top on 24 pins of tiles 3 and 7, that wire was worth up to 43.6 ps of setup slack and 33.0 ps of hold slack at SS on pins with long output wires, and the models read up to 23.8 ps more hold slack than flat timing (runs records r11 and r13). Without it the fixed pin slews remain, worth up to 11 ps on three inputs whose neighbours' drivers deliver 55 to 114 ps and about 4 ps on the others, and the lumped clock pin about 1 ps. Flat timing (``make flat-timing``) is therefore the reference for the paths between the levels. A model's ``area`` is the cell area of the level, not its footprint. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
 
 SIZE in the top's abstract is the bounding rectangle. The notch of 666.360 x 74.250 um in the north-east corner, from x = 86.184 um and y = 165.780 um, belongs to the chip and holds no cell, pin or supply wire of the top. The kit's technology LEF has its ``OVERLAP`` layer commented out, and a reader without that layer skips the outline with a warning (``ODB-0176`` in OpenROAD) and keeps the rectangle for overlap checks, so a chip that places cells in the notch must define ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` in its technology LEF.
 
