@@ -40,4 +40,35 @@ Sign-off
 
 ``clocks`` passes all 16 items. On the extracted tree at SS the output registers' mean is 556.5 ps against 562.1 ps for the top's other registers, the earliest output register is at 523.8 ps, and tile 0's lockup latches are at 528 to 533 ps (408 ps in run r11). Setup is +31.4 ps (``func``, SS) and hold +3.1 ps (FF, both modes).
 
-The run's DRC check was still running when this record was first written.
+Own checks
+----------
+
+Flat timing meets setup and hold in both modes at SS and FF. Its worst hold at FF, +3.1 ps, now equals sign-off's, which reads the tile through its models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - all endpoints (setup, hold)
+     - top to tile 0
+     - tile 7 to the top
+   * - ``func``, SS
+     - 31.4, 20.7
+     - 311.2, 83.9
+     - 108.9, 101.7
+   * - ``func``, FF
+     - 212.2, 3.1
+     - 366.3, 29.7
+     - 299.5, 23.8
+   * - ``shift``, SS
+     - 718.6, 20.7
+     - 4,864.7, 83.9
+     - 4,749.4, 101.7
+   * - ``shift``, FF
+     - 806.7, 3.1
+     - 4,919.8, 29.7
+     - 4,853.0, 23.8
+
+The spread of the clock over all registers of the tiles and the top meets its 100 ps: 97.8 ps at SS, from a feeder register at 521.4 ps to a tile's scan output latch at 619.2 ps, and 66.9 ps at FF (146.0 and 211.6 ps at SS in runs r12 and r11). Between neighbours at FF with OCV the crossings whose tiles share a pair buffer stay at 21.5 ps mean and 27.6 ps for the worst pair, but tile1_tile2 (37.7, 43.8), tile3_tile4 (45.7, 51.7), tile5_tile6 (40.8, 47.3) and top_tile0 (37.9, 47.4) are over 30 ps. Their clock paths part at a quad buffer or at the centre of the trunk, so each side carries 5% of a longer separate path, and the pairs differ by up to 14 ps nominal. ``clock_skew`` stays on the pending list.
+
+The scan shift of the assembled top passes on all five chains (7,959, 7,959, 7,959, 7,940 and 559 flops), the floorplan check of the placed top passes 16 of 16, both levels' views agree with their netlists, and the SLVT share of the top is 18.9% (3,511 of 18,587 logic cells).
