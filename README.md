@@ -4,7 +4,7 @@ murex-djt is a displaced-jet track-counting trigger engine for one phi sector of
 
 ![murex_djt routed: the eight track buffers in the upper west arm, the tile row across the south arm, the clock strip above it and the output stage beside tile 7](doc/images/murex_djt_final.png)
 
-The routed top after its ECO (run r12): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
+The routed top after its ECO (run r13): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
 
 Both levels were rebuilt from an empty build folder in run r11, and the top again in runs r12 and r13. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top of run r13, built on tile models that no longer count the output wires twice and with its output and lockup clocks balanced, passes every sign-off check that had finished when this was written, `clocks` and `electrical` included; its DRC check was still running. The clock skew between neighbouring tiles at FF misses its 30 ps target on four of eight crossings (`signoff/pending`). The records are in `runs/`. The tile's figures come from commit 7b902ec, the top's from the run r13 changes merged in commit 20aee29.
 
