@@ -139,12 +139,12 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - r12_top_ties_clocks.rst
    * - r13
      - murex_djt
-     - floorplan to ECO on corrected tile models, balanced output and lockup clocks, full sign-off
+     - floorplan to ECO on corrected tile models, balanced output and lockup clocks, SIGNOFF PASS
      - +31.4 (sign-off)
      - 0
      - +3.1 (sign-off, both modes)
      - 0
-     -
+     - 0
      - 180,630 (die)
      - r13_top_views_clocks.rst
 

@@ -6,7 +6,7 @@ murex-djt is a displaced-jet track-counting trigger engine for one phi sector of
 
 The routed top after its ECO (run r13): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
 
-Both levels were rebuilt from an empty build folder in run r11, and the top again in runs r12 and r13. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top of run r13, built on tile models that no longer count the output wires twice and with its output and lockup clocks balanced, passes every sign-off check that had finished when this was written, `clocks` and `electrical` included; its DRC check was still running. The clock skew between neighbouring tiles at FF misses its 30 ps target on four of eight crossings (`signoff/pending`). The records are in `runs/`. The tile's figures come from commit 7b902ec, the top's from the run r13 changes merged in commit 20aee29.
+Both levels were rebuilt from an empty build folder in run r11, and the top again in runs r12 and r13. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top of run r13, built on tile models that no longer count the output wires twice and with its output and lockup clocks balanced, is signed off too: its run ends in SIGNOFF PASS (30 checks, DRC in 46 minutes included). One own check still misses: the clock skew between neighbouring tiles at FF is over its 30 ps target on four of eight crossings (`signoff/pending`), although flat timing meets hold on every crossing. The records are in `runs/`. The tile's figures come from commit 7b902ec, the top's from the run r13 changes merged in commit 20aee29.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,17 +16,17 @@ Both levels were rebuilt from an empty build folder in run r11, and the top agai
 | Latency | 64 cycles at most | 47 cycles | r11, testbench `workload` |
 | Tile size | about 24,000 cells (ceiling 48,000) | 45,144 cells synthesized at `J = 2` | r01, r11 |
 | Top size | about 12,000 cells | 12,763 cells synthesized, 14,784 placed with 518 tie cells | r13 |
-| Die area | tile 10,800 um2, top 183,000 um2 | tile 10,735 um2, top 180,630 um2 | r11 |
+| Die area | tile 10,800 um2, top 183,000 um2 | tile 10,735 um2, top 180,633 um2 | r11, r13 |
 | Starting utilization | 54% per tile | 53.9% at floorplan, 56.4% placed | r11, `make tile-check` |
 | Channels | 10 um at most | 8.03 um between tiles, 8.02 um to tile 0 | r11, `make top-check` |
 | SLVT share | 35% of logic cells at most | tile 31.7%, top 18.9% after the ECO | r11, r13, `make vt-share-tile`, `make vt-share-top` |
 | Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs on each of the 7 abutments | r11, `make tile-check`, `make top-check` |
 | Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r11 |
-| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.75% and 1.72%, 2.05% and 1.99% together | r11, r12, `make ir-split` |
+| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.84% and 1.93%, 2.14% and 2.20% together | r11, r13, `make ir-split` |
 | Clock skew | 100 ps overall, 30 ps between neighbours at FF with OCV | overall met: 97.8 ps at SS, 66.9 ps at FF; between neighbours missed: 21.0 to 45.7 ps mean at FF, four of eight crossings over 30 ps | r13, `make clock-skew` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r11 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 17 of 20, tile 27 of 30 and 17 of 20 | r11 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top: every check passed up to DRC, which was still running (r13), after `clocks` failed in r12 and `electrical` and `clocks` in r11 | r11, r12, r13 |
+| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS (tile 27 checks, top 30), after `clocks` failed in r12 and `electrical` and `clocks` in r11 | r11, r13 |
 | Flat timing, tile to tile and top to tile | met at SS and FF in both modes | met: setup +31.4 ps (SS) and hold +3.1 ps (FF) overall, tile 7 to the output registers +108.9 ps and +23.8 ps | r13, `make flat-timing` |
 | Scan shift through every chain | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r11, r12, r13, `make scan-shift-top` |
 | Four-state reset | no unknown control output after reset | passes | r11, `make xcheck` |
