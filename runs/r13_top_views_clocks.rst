@@ -38,7 +38,7 @@ Two earlier attempts were stopped. The first, with the corrected models and the 
 Sign-off
 --------
 
-The run (``signoff run signoff/murex_djt.toml -j 10 --record``, 62 minutes, 46 of them in DRC) ends in ``SIGNOFF PASS murex_djt: 30 passed``, and its figures are the top's row of ``runs/signoff.csv``. ``levels`` accepts the tile's passing run of run r11 on the same GDS. The drop is 1.84% on VDD and 1.93% on VSS, worst at the clock buffer of ``u_ram5`` (2.14% and 2.20% with the tile's, against 3%). ``clocks`` passes all 16 items. On the extracted tree at SS the output registers' mean is 556.5 ps against 562.1 ps for the top's other registers, the earliest output register is at 523.8 ps, and tile 0's lockup latches are at 528 to 533 ps (408 ps in run r11). Setup is +31.4 ps (``func``, SS) and hold +3.1 ps (FF, both modes).
+The run (``signoff run signoff/murex_djt.toml -j 10 --record``, about an hour, 46 minutes of it in DRC) ends in ``SIGNOFF PASS murex_djt: 30 passed``, and its figures are the top's row of ``runs/signoff.csv``. ``levels`` accepts the tile's passing run of run r11 on the same GDS. The drop is 1.84% on VDD and 1.93% on VSS, worst at the clock buffer of ``u_ram5`` (2.14% and 2.20% with the tile's, against 3%). ``clocks`` passes all 16 items. On the extracted tree at SS the output registers' mean is 556.5 ps against 562.1 ps for the top's other registers, the earliest output register is at 523.8 ps, and tile 0's lockup latches are at 528 to 533 ps (408 ps in run r11). Setup is +31.4 ps (``func``, SS) and hold +3.1 ps (FF, both modes).
 
 Own checks
 ----------
