@@ -72,7 +72,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - At FF a feedthrough gave 68 to 80 ps of path against 10 ps of hold, 8 ps of uncertainty and 17 ps of OCV, so 866 bits at each abutment failed at 100 ps of skew.
      - Neighbouring tiles held to 30 ps at FF including OCV, remaining hold fixed inside the tile, lockup latches at the end of each tile's chains.
-     - Flat timing of the assembled top at SS and FF and the neighbour skew report (``make flat-timing``, ``make clock-skew``), runs record r09.
+     - Flat timing of the assembled top at SS and FF meets hold on every abutment with 64.7 ps or more at FF (``make flat-timing``, runs records r11 to r13). The neighbour skew report (``make clock-skew``) still finds 37.7 to 45.7 ps on the four abutments whose clock paths part at a quad or the centre of the trunk (runs record r13), which stays open.
    * - R11
      - Output budget with padded port registers.
      - rejected
@@ -84,7 +84,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - 316 nets from tile 7's east edge had to run to pins under tile 7 through a 4 um strip with about 175 tracks.
      - The south strip is 10 um and carries the ranked jets to their pins. The output registers and their repeaters stand in the rows of the 12 um east margin beside tile 7's east pins.
-     - Global route of the top, runs records r07, r09 and r10: no overflow on any layer.
+     - Global route of the top, runs records r07, r09, r10 and r11 to r13: no overflow on any layer.
    * - R13
      - Tile cell area underestimated.
      - minor

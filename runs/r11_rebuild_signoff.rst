@@ -158,4 +158,4 @@ Clock skew on the extracted top, nominal latencies:
         tile5_tile6      -13.3        40.5        47.0
         top_tile0         -8.7        35.5        43.1
 
-The spread comes from tile 0's lockup latches, which take the trunk's tap and arrive about 150 ps before the west arm's registers. Without them it is 93 ps, from a feeder register at 527 ps. Tiles that share a pair buffer stay within 27.6 ps with OCV, but those whose clock paths part at a quad or at the centre carry 5% of their separate latency on each side and the trunk's nominal offsets between pairs (up to 14 ps), and exceed 30 ps. Flat timing shows those crossings met with 65 ps of hold at FF or more. Meeting the 30 ps target needs a trunk whose neighbouring taps part lower down, which this run does not change, so ``clock_skew`` stays on the pending list.
+The spread comes from tile 0's lockup latches, which take the trunk's tap and arrive about 150 ps before the west arm's registers. Without them it is 93 ps, from a feeder register at 527 ps. Tiles that share a pair buffer stay within 27.6 ps with OCV, but those whose clock paths part at a quad or at the centre carry 5% of their separate latency on each side and the trunk's nominal offsets between pairs (up to 14 ps), and exceed 30 ps. Flat timing shows those crossings met with 65.0 ps of hold at FF or more. Meeting the 30 ps target needs a trunk whose neighbouring taps part lower down, which this run does not change, so ``clock_skew`` stays on the pending list.
