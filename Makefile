@@ -208,9 +208,11 @@ ci:
 # sign-off
 # Both levels from the RTL to their GDS, the sign-off command on each, the hand-off views and the project's own
 # checks. The top's run needs the tile's verdict, but its build does not, so with make -j2 the tile's sign-off
-# runs beside the top's build. Each passing run writes its figures to runs/signoff.csv.
+# runs beside the top's build. Each passing run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release
+# holds both runs to the release bars.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-tile signoff-top top-built own-checks-built
 
@@ -218,14 +220,14 @@ signoff: signoff-top own-checks-built
 	$(MAKE) $(OWN_CHECKS_SIGNOFF)
 
 signoff-tile: tile-eco
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record
+	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
 
 top-built: tile-eco
 	$(MAKE) top-eco
 	$(MAKE) handoff
 
 signoff-top: signoff-tile top-built
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record $(SIGNOFF_FLAGS)
 
 # The own checks of the built levels run beside the top's sign-off, on the cores it leaves, and those that read
 # the sign-off reports after it, one at a time. -k runs every check and still fails when one fails.
