@@ -480,29 +480,4 @@ The tile's timing is fixed: if the last beat of a crossing is sampled into the t
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/djt_tile`` and ``build/handoff/murex_djt`` from each level's database after its ECO (``eco.odb``), and ``manifest.txt`` in each folder gives the source database and the size and SHA-256 of every view. The views are written from the databases as they are, and the hand-off starts no flow stage.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - File
-     - Content
-   * - ``LEVEL.gds``
-     - Layout of every cell of the level, as the flow streamed it.
-   * - ``LEVEL.lef``
-     - Abstract with signal and supply pins and obstructions on every layer used. The top's abstract gives its L outline as ``OVERLAP`` shapes and leaves the notch free of obstructions.
-   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Timing model of the level as one cell.
-   * - ``LEVEL.v``
-     - Netlist without fill and tap cells.
-   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - Parasitics of every routed net, extracted with the kit's rules and via resistances.
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - Constraints of each mode, as used for sign-off.
-
-Each timing model is written in a session that holds only its own corner's Liberty, because a session with several corners gives every model the slow corner's clock-to-output, which would hide hold misses at the level above. The models come from the functional constraints without ``set_driving_cell``, ``set_load`` and the port delays, since the cells of the level above drive and load the pins and a driving cell or a load in the model would be counted into every arc. The routed wires are extracted and read back before the constraints, so the output ports keep their wires. Clock-to-output is measured from the clock pin and contains the level's own clock tree. Each output has a late arc for setup and an early arc for hold, timed without derates at each load of the table with the wire from the output buffer to the pin; the two arcs carry the SDF conditions ``late`` and ``early`` only to keep them apart. The setup and hold checks of the inputs are taken from the derated slacks, because the level above derates delays and never checks. The tile's models are made with the slews that the top delivers at its pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF). The model writer gives each output pin the capacitance of the level's own wire to the pin, which the arcs already hold, so the models carry no capacitance on output pins. Sampled against flat timing of the assembled top on 24 pins of tiles 3 and 7, that wire was worth up to 43.6 ps of setup slack and 33.0 ps of hold slack at SS on pins with long output wires, and the models read up to 23.8 ps more hold slack than flat timing (runs records r11 and r13). Without it the fixed pin slews remain, worth up to 11 ps on three inputs whose neighbours' drivers deliver 55 to 114 ps and about 4 ps on the others, and the lumped clock pin about 1 ps. Flat timing (``make flat-timing``) is therefore the reference for the paths between the levels. A model's ``area`` is the cell area of the level, not its footprint. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
-
-SIZE in the top's abstract is the bounding rectangle. The notch of 666.360 x 74.250 um in the north-east corner, from x = 86.184 um and y = 165.780 um, belongs to the chip and holds no cell, pin or supply wire of the top. The kit's technology LEF has its ``OVERLAP`` layer commented out, and a reader without that layer skips the outline with a warning (``ODB-0176`` in OpenROAD) and keeps the rectangle for overlap checks, so a chip that places cells in the notch must define ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` in its technology LEF.
-
-The constraint files source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which counts the port budgets from a register clock pin inside the level. They can be read only where that file is installed, together with the level's netlist. At the chip level the levels are timed through their timing models.
+The views of both levels, the way each is written, its corner and what it leaves out are described in the integration manual (Integration of murex_djt).
