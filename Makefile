@@ -10,7 +10,8 @@ TILE := djt_tile
 TILE_RUN := $(BUILD)/$(TILE)$(if $(JETS),_j$(JETS))
 TILE_DEFINES := $(if $(JETS),DJT_JETS_PER_TILE=$(JETS))
 TOP := murex_djt
-TOP_RUN := $(BUILD)/$(TOP)
+TILE_VIEWS_FROM ?=
+TOP_RUN := $(BUILD)/$(TOP)$(if $(TILE_VIEWS_FROM),_tile_$(TILE_VIEWS_FROM))
 
 export FLOW_HOME THREADS RTL_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -23,7 +24,8 @@ SHELL := /bin/bash
 
 STAGES := synth floorplan pdn global_place place cts route finish
 
-.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl signoff own-checks bumps FORCE \
+.PHONY: all tile top views kit clean-tile clean-top ci cases xcheck tile-check-gpl top-check-floorplan \
+	top-check-floorplan-fault signoff own-checks bumps FORCE \
 	$(foreach level,tile top,$(addprefix $(level)-,synth floorplan pdn gpl place cts route finish eco check)) tile-views
 .DELETE_ON_ERROR:
 
@@ -72,8 +74,14 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv $(RTL_DIR)/*.vh))
 # tile views
 # The top's flow reads the tile's hand-off abstract and timing models (mk/handoff.mk), written from the tile after
 # its ECO, each corner in a session of its own, so that the flow and flat timing read the same views. An earlier
-# stage can stand in for trials, for example HANDOFF_TILE_DB=build/djt_tile/cts.odb.
-VIEWS := $(BUILD)/handoff/$(TILE)
+# stage can stand in for trials, for example HANDOFF_TILE_DB=build/djt_tile/cts.odb. CI has no routed tile, so
+# TILE_VIEWS_FROM=global_place writes the views from that stage instead, into a hand-off folder of their own, and
+# builds the top on them in a run folder of its own, so that neither is taken for the real ones.
+HANDOFF := $(BUILD)/handoff$(if $(TILE_VIEWS_FROM),_$(TILE_VIEWS_FROM))
+ifneq ($(TILE_VIEWS_FROM),)
+HANDOFF_TILE_DB := $(TILE_RUN)/$(TILE_VIEWS_FROM).odb
+endif
+VIEWS := $(HANDOFF)/$(TILE)
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib)
 TILE_ENV = LEVEL=$(TILE) RUN_DIR=$(abspath $(TILE_RUN)) DEFINES="$(TILE_DEFINES)"
@@ -81,7 +89,14 @@ TOP_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(TOP_RUN)) DEFINES="" VIEWS_DIR=$(absp
 	TILE_GDS=$(abspath $(TILE_RUN)/eco.gds)
 
 # The hand-off rules name the tile's database by absolute path and so never start its flow; the top's flow does.
-$(VIEW_FILES): | $(TILE_RUN)/eco.odb
+$(VIEW_FILES): | $(TILE_RUN)/$(or $(TILE_VIEWS_FROM),eco).odb
+
+# The abstract of an earlier stage comes from the hand-off rules, its timing models from one session here.
+ifneq ($(TILE_VIEWS_FROM),)
+$(filter %.lib,$(VIEW_FILES)) &: $(HANDOFF_TILE_DB) scripts/placed_tile_models.tcl flow/common.tcl flow/settings.tcl \
+		flow/$(TILE)/settings.tcl constraints/$(TILE).func.sdc | $(KIT_COPIES)
+	$(call run_stage,$($(TILE)_HANDOFF_WORK),models,env $($(TILE)_HANDOFF_ENV) $(OPENROAD) scripts/placed_tile_models.tcl)
+endif
 
 # stage rules of one level
 # $(1) level, $(2) run folder, $(3) environment, $(4) inputs that every stage after synthesis reads, $(5)
@@ -192,6 +207,27 @@ tile-views views: $(VIEW_FILES)
 tile-check-gpl: $(TILE_RUN)/global_place.odb
 	env $(TILE_ENV) openroad -python -no_splash -exit scripts/check_floorplan.py \
 		--floorplan $(TILE_RUN)/floorplan.odb --placed $(TILE_RUN)/global_place.odb
+
+# The top at its floorplan, before the chains are stitched. CI builds it on views of the placed tile.
+top-check-floorplan: $(TOP_RUN)/floorplan.odb
+	env $(TOP_ENV) openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $<
+
+# The check must reject a floorplan with a tile moved off the track period, a buffer turned upright, or the notch
+# open on M5.
+TOP_FLOORPLAN_FAULT := $(TOP_RUN)/fault
+floorplan_fault = ! env $(TOP_ENV) openroad -python -no_splash -exit scripts/check_floorplan.py \
+	--floorplan $(TOP_FLOORPLAN_FAULT)/$(1).odb > $(TOP_FLOORPLAN_FAULT)/$(1).log \
+	&& grep '^FAIL  $(2)' $(TOP_FLOORPLAN_FAULT)/$(1).log
+
+top-check-floorplan-fault: $(TOP_RUN)/floorplan.odb
+	@rm -rf $(TOP_FLOORPLAN_FAULT)
+	@mkdir -p $(TOP_FLOORPLAN_FAULT)
+	env FLOORPLAN_DB=$< FAULT_DIR=$(TOP_FLOORPLAN_FAULT) $(OPENROAD) tests/cases/top_floorplan_faults.tcl \
+		> $(TOP_FLOORPLAN_FAULT)/faults.log
+	$(call floorplan_fault,moved,macro places)
+	grep '^FAIL  channel widths' $(TOP_FLOORPLAN_FAULT)/moved.log
+	$(call floorplan_fault,turned,macro orientations)
+	$(call floorplan_fault,notch_open,notch blocked)
 
 xcheck:
 	@mkdir -p $(BUILD)/xcheck

@@ -11,7 +11,7 @@ export FLOW_DIR ?= $(CURDIR)/flow
 export PROJECT_DIR ?= $(CURDIR)
 export KIT_COPY := $(abspath $(KIT_COPY))
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),\

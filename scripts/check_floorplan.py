@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -21,7 +22,9 @@ TOP = "murex_djt"
 TOP_LAYERS = LAYERS + ["M7"]
 TILE_MASTER = "djt_tile"
 SRAM_MASTER = "fakeregfile_128x64"
+CHANNEL_MIN_UM = 8.0
 CHANNEL_MAX_UM = 10.0
+TRACK_PERIOD_LAYERS = ["M4", "M5", "M6", "M7"]
 JUNCTION_TOLERANCE_UM = 10.0
 TOP_SEGMENTS = ([(f"scan_in[{chain}]", f"u_tile0/scan_in[{chain}]") for chain in range(CHAINS)]
                 + [(f"u_tile7/scan_out[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
@@ -358,6 +361,14 @@ def pin_geometry(inst, name):
     return layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
 
+# common period of the M4 to M7 tracks, on which the tiles sit
+def track_period(block):
+    period = 1
+    for name in TRACK_PERIOD_LAYERS:
+        period = math.lcm(period, block.getDataBase().getTech().findLayer(name).getPitch())
+    return period
+
+
 def check_tile_row(block):
     tiles = sorted(instances(block, TILE_MASTER), key=lambda inst: inst.getBBox().xMin())
     boxes = [tile.getBBox() for tile in tiles]
@@ -373,10 +384,12 @@ def check_tile_row(block):
     channels = [(boxes[index].xMax(), boxes[index + 1].xMin()) for index in range(len(boxes) - 1)]
     if logic_edge is not None:
         channels.insert(0, (logic_edge, boxes[0].xMin()))
+    # Each channel is the narrowest of at least its nominal width that keeps the tiles on the track period.
     widths = [microns(block, right - left) for left, right in channels]
-    check("channel widths", logic_edge is not None and all(0 < width <= CHANNEL_MAX_UM for width in widths),
+    widest = min(CHANNEL_MIN_UM + microns(block, track_period(block)), CHANNEL_MAX_UM)
+    check("channel widths", logic_edge is not None and all(CHANNEL_MIN_UM <= width < widest for width in widths),
           f"top logic to tile 0 {widths[0] if logic_edge is not None else 'none'} um, between tiles "
-          f"{min(widths[1:]):.3f} to {max(widths[1:]):.3f} um, limit {CHANNEL_MAX_UM} um")
+          f"{min(widths[1:]):.3f} to {max(widths[1:]):.3f} um, allowed {CHANNEL_MIN_UM} to under {widest:.3f} um")
     filled = [name for left, right in channels for name in rows_in(block, left, low, right, high)]
     check("channels without rows", not filled, f"{len(filled)} rows in channels {filled[:4]}")
 
@@ -422,6 +435,49 @@ def check_srams(block):
           f"{len(column_faults)} pairs without rows between them {column_faults[:3]}")
 
 
+# Tiles sit on the track period in the south arm. The buffers of both rows stand in the same columns above the
+# tile row, the middle two of each row back to back and the two logic columns of a row equally wide. Buffers
+# start on whole sites, so back to back leaves less than a site between them.
+def check_macro_places(block, notch):
+    period = track_period(block)
+    site = min(row.getSite().getWidth() for row in block.getRows())
+    tiles = instances(block, TILE_MASTER)
+    srams = instances(block, SRAM_MASTER)
+    tile_top = max(tile.getBBox().yMax() for tile in tiles)
+    faults = [f"{inst.getName()} {inst.getPlacementStatus()}" for inst in tiles + srams
+              if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+    for tile in tiles:
+        box = tile.getBBox()
+        if box.xMin() % period or box.yMin() % period:
+            faults.append(f"{tile.getName()} off the track period at ({microns(block, box.xMin()):.3f}, "
+                          f"{microns(block, box.yMin()):.3f})")
+        if box.yMax() > notch.yMin():
+            faults.append(f"{tile.getName()} above the south arm")
+
+    rows = {}
+    for sram in srams:
+        box = sram.getBBox()
+        rows.setdefault(box.yMin(), []).append(box)
+        if box.yMin() % period or box.xMax() > notch.xMin() or box.yMin() < tile_top:
+            faults.append(f"{sram.getName()} at ({microns(block, box.xMin()):.3f}, {microns(block, box.yMin()):.3f}) "
+                          f"outside the west arm's upper part or off the track period")
+    columns = [sorted(box.xMin() for box in row) for row in rows.values()]
+    if len({tuple(column) for column in columns}) != 1:
+        faults.append("buffer rows in different columns "
+                      f"{[[round(microns(block, x), 3) for x in column] for column in columns]}")
+    for row in rows.values():
+        row.sort(key=lambda box: box.xMin())
+        if len(row) != 4:
+            continue
+        if not 0 <= row[2].xMin() - row[1].xMax() < site:
+            faults.append(f"middle buffers at {microns(block, row[1].yMin()):.3f} um not back to back")
+        if row[1].xMin() - row[0].xMax() != row[3].xMin() - row[2].xMax():
+            faults.append(f"logic columns at {microns(block, row[1].yMin()):.3f} um of unequal width")
+    check("macro places", len(tiles) == 8 and len(srams) == 8 and not faults,
+          f"{len(tiles)} tiles and {len(srams)} buffers, track period {microns(block, period):.3f} um, "
+          f"{len(faults)} misplaced {faults[:3]}")
+
+
 def check_top_pins(block, notch):
     die = block.getDieArea()
     last_tile = max(instances(block, TILE_MASTER), key=lambda inst: inst.getBBox().xMin()).getBBox()
@@ -458,31 +514,38 @@ def check_top_pins(block, notch):
           f"{offset} um from the south arm's top, limit {JUNCTION_TOLERANCE_UM} um")
 
 
-def check_top(values, placed):
+# The chains are stitched at global placement, so a floorplan alone is checked without them.
+def check_top(values, placed, stitched=True):
     check_top_settings(values)
     notch = check_notch(placed)
     check_tile_row(placed)
     check_srams(placed)
     if notch is not None:
+        check_macro_places(placed, notch)
         check_top_pins(placed, notch)
     check_layers(placed, TOP_LAYERS)
-    check_scan(placed, values["scan_flop_pattern"], TOP_SEGMENTS, [range(CHAINS), range(CHAINS, 2 * CHAINS)],
-               RESET_SYNCHRONISERS)
+    if stitched:
+        check_scan(placed, values["scan_flop_pattern"], TOP_SEGMENTS, [range(CHAINS), range(CHAINS, 2 * CHAINS)],
+                   RESET_SYNCHRONISERS)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--placed", required=True)
+    parser.add_argument("--placed", help="placed database; without it the top is checked at its floorplan")
     arguments = parser.parse_args()
 
     values = settings()
-    placed = load(arguments.placed)
+    if arguments.placed is None and os.environ["LEVEL"] != TOP:
+        parser.error("the tile is checked with its placed database")
     floorplan = load(arguments.floorplan)
 
-    if os.environ["LEVEL"] == TOP:
-        check_top(values, placed)
+    if arguments.placed is None:
+        check_top(values, floorplan, stitched=False)
+    elif os.environ["LEVEL"] == TOP:
+        check_top(values, load(arguments.placed))
     else:
+        placed = load(arguments.placed)
         check_settings(values)
         check_outline(floorplan, placed)
         check_pins(placed)

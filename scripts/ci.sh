@@ -43,6 +43,11 @@ top_flow() {
         && signoff run signoff/murex_djt.toml --early "$BUILD/murex_djt/synth.v" --out "$out/murex_djt.early"
 }
 
+# The top's floorplan and grid stand on views of the placed tile, since CI routes no tile.
+top_stage() {
+    make "$@" TILE_VIEWS_FROM=global_place THREADS="$THREADS" BUILD="$BUILD"
+}
+
 # bench and mutants of both levels, beside the flow
 signoff run signoff/djt_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/djt_tile.function" \
     > "$out/djt_tile.function.log" 2>&1 &
@@ -56,6 +61,9 @@ step cases cases_current
 step xcheck make xcheck BUILD="$BUILD"
 step tile_flow tile_flow
 step top_flow top_flow
+step top_floorplan top_stage top-check-floorplan
+step top_floorplan_fault top_stage top-check-floorplan-fault
+step top_pdn top_stage top-pdn
 
 step djt_tile_function wait $tile_function
 step murex_djt_function wait $top_function
