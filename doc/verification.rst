@@ -147,8 +147,8 @@ Own checks
      - After global placement, every supply pin of every cell is on its supply net, and every macro is fixed inside the core, on the manufacturing grid and clear of the others.
      - The tile's global placement before ``global_connect`` was added after port buffering: 5,146 supply pins off their nets.
    * - ``scripts/check_floorplan.py``
-     - The placed tile against its floorplan and scan targets (utilization, aspect, pin sides and layers, every east pin at its west partner's offset, clock pin, routing layers, scan flops and chains), and with ``LEVEL=murex_djt`` the top (L outline and blocked notch, channel widths, tile row, macro orientations, buffer pins facing their logic column, pin sides, chains).
-     - A tile with one east pin moved by 0.96 um, and a top with the notch opened on M5, a 12 um channel, a turned buffer and a jet pin off its edge.
+     - The placed tile against its floorplan and scan targets (utilization, aspect, pin sides and layers, every east pin at its west partner's offset, clock pin, routing layers, scan flops and chains), and with ``LEVEL=murex_djt`` the top (L outline and blocked notch, channel widths, tile row, macro places and orientations, buffer pins facing their logic column, pin sides, chains). Each channel must be at least 8 um and less than one track period wider. ``make top-check-floorplan`` checks the top's floorplan database the same way, without the chains, which are stitched at global placement. CI runs it on a floorplan built on views of the placed tile.
+     - A tile with one east pin moved by 0.96 um, and a top with the notch opened on M5, a 12 um channel, a turned buffer and a jet pin off its edge. ``make top-check-floorplan-fault`` writes three faulty copies of the top's floorplan (``tests/cases/top_floorplan_faults.tcl``): tile 3 moved 1 um east fails the macro places and the channel widths, buffer 0 turned upright in its box fails the orientations, and the notch open on M5 fails the blocked notch.
    * - ``model/test_djt_model.py``
      - The reference model on hand-computed cases.
      - Its own assertions, one per case.

@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with its checks, `signoff run --early` on both levels, the floorplan and scan check of the placed tile and the four-state reset simulation. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with its checks, `signoff run --early` on both levels, the floorplan and scan check of the placed tile and the four-state reset simulation. CI routes no tile, so it builds the top's floorplan and power grid on an abstract and timing models written from the placed tile (`TILE_VIEWS_FROM=global_place`, in `handoff_global_place` and `murex_djt_tile_global_place` under the build folder). `make top-check-floorplan` then holds that floorplan to its targets: the buffers' places and orientations, the tiles on the track period in one row, the notch blocked on every routing layer, the pin sides, the channel widths and the routing layers. `make top-check-floorplan-fault` shows the check failing on a floorplan with a tile moved off the track period, a buffer turned upright or the notch open on M5. Other targets:
 
 | Target | Builds |
 |---|---|
@@ -72,6 +72,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush of the routed tile and of the assembled top |
 | `make flat-timing`, `make clock-skew` | flat timing and clock skew of the assembled top at SS and FF |
 | `make tile-check`, `make top-check` | the floorplan and scan check of the placed level |
+| `make top-check-floorplan`, `make top-check-floorplan-fault` | the floorplan check of the top before placement, and its fault demonstration |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make cases` | the testbench cases from the reference model |
 | `make bumps` | the top's bump feed points in its sign-off configuration |
