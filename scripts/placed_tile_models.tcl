@@ -9,7 +9,7 @@ open_stage $::env(HANDOFF_DB)
 # the placement. Its clock is ideal.
 estimate_parasitics -placement
 
-# the hand-off's fixes, supplies out and the area's semicolon back
+# one model per corner, with the supplies dropped and the area closed as in the hand-off
 foreach corner $corners {
     set model $out/${design}_$corner_tag($corner).lib
     write_timing_model -scene $corner -library_name ${design}_$corner_tag($corner) -cell_name $design $model.tmp
