@@ -33,7 +33,18 @@ define run_stage ?=
 		|| { tail -20 $(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top handoff-check-fault
+.PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top handoff-check-fault FORCE
+
+# content stamps
+# A view is written again when the content of its database, scripts or other inputs changes, not their dates.
+# Only contents are hashed, so that a build folder can move.
+define view_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(filter-out FORCE,$^); do sha256sum < $$file; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
 
 # views of one level
 # $(1) level, $(2) database, $(3) more inputs of the timing models, $(4) more environment
@@ -53,16 +64,25 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@.tmp && mv $$@.tmp $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(abspath $(2)) $$($(1)_HANDOFF_FLOW)
+$(HANDOFF)/$(1)/stamps/lef $(HANDOFF)/$(1)/stamps/netlist: $(abspath $(2)) $$($(1)_HANDOFF_FLOW) FORCE
+	$$(call view_stamp)
+
+$(HANDOFF)/$(1)/stamps/spef_%: $(abspath $(2)) $$($(1)_HANDOFF_FLOW) FORCE
+	$$(call view_stamp)
+
+$(HANDOFF)/$(1)/stamps/lib_%: $(abspath $(2)) $$($(1)_HANDOFF_FLOW) constraints/$(1).func.sdc $(3) FORCE
+	$$(call view_stamp)
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
 	$$(call run_stage,$$($(1)_HANDOFF_WORK),lef,env $$($(1)_HANDOFF_ENV) VIEW=lef $$(OPENROAD) flow/handoff.tcl)
 
-$(HANDOFF)/$(1)/$(1).v: $(abspath $(2)) $$($(1)_HANDOFF_FLOW)
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/stamps/netlist
 	$$(call run_stage,$$($(1)_HANDOFF_WORK),netlist,env $$($(1)_HANDOFF_ENV) VIEW=netlist $$(OPENROAD) flow/handoff.tcl)
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(abspath $(2)) $$($(1)_HANDOFF_FLOW)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/stamps/spef_%
 	$$(call run_stage,$$($(1)_HANDOFF_WORK),spef_$$*,env $$($(1)_HANDOFF_ENV) VIEW=spef_$$* $$(OPENROAD) flow/handoff.tcl)
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(abspath $(2)) $$($(1)_HANDOFF_FLOW) constraints/$(1).func.sdc $(3) | $$(HANDOFF_KIT_COPIES)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/stamps/lib_% | $$(HANDOFF_KIT_COPIES)
 	$$(call run_stage,$$($(1)_HANDOFF_WORK),lib_$$*,env $$($(1)_HANDOFF_ENV) VIEW=$$* $$(OPENROAD) flow/handoff.tcl)
 
 $(HANDOFF)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES)

@@ -117,6 +117,32 @@ foreach group [concat $tiles top] {
         [ps [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]]
 }
 lappend lines "earliest [get_full_name $first_pin] [ps $first] ps, latest [get_full_name $last_pin] [ps $last] ps"
+
+# port registers by group
+lappend lines ""
+foreach {group ports side} {track {trk_*} in jet {jet_*} in ranked {rjet_*} out} {
+    if {$side eq "in"} {
+        set ends [get_fanout -from [get_ports $ports] -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to [get_ports $ports] -startpoints_only -flat]
+    }
+    set values {}
+    set counted {}
+    foreach end $ends {
+        foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "direction == input"] {
+            if {[info exists nominal($pin)] && ![dict exists $counted $pin]} {
+                dict set counted $pin 1
+                lappend values $nominal($pin)
+            }
+        }
+    }
+    if {![llength $values]} {
+        error "no port registers found for $group"
+    }
+    lappend lines [format "%-8s %6d port registers, nominal latency %7s to %7s ps, mean %7s ps" $group [llength $values] \
+        [ps [tcl::mathfunc::min {*}$values]] [ps [tcl::mathfunc::max {*}$values]] \
+        [ps [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]]
+}
 set verdicts {}
 set passed [expr {$spread <= $spread_target && ![llength $unclocked]}]
 lappend verdicts [format "%s spread %s ps, target %s ps" [expr {$passed ? "PASS" : "FAIL"}] [ps $spread] [ps $spread_target]]
