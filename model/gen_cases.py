@@ -715,7 +715,38 @@ def run_errors():
     return sc
 
 
+def margin_crossing(seed):
+    """default settings, two jets in slot 1 that miss a cut by the least step"""
+    rng = random.Random(seed)
+    defaults = m.default_config()
+    jets = [m.pack_jet(rng.randint(100, 60000), rng.randint(-600, 600), rng.randint(0, 2047), 0)
+            for _ in range(JETS)]
+
+    # prompt sum 16 from the first beat alone, one over the veto at pT 31
+    veto = J + 1
+    jets[veto] = m.pack_jet(31, -1000, 300)
+    first = m.pack_track(16, -1000, 300, 7, 3)
+    words = [m.pack_track(rng.randint(40, 900), -1000 + i, 301, 100 + i, 2) for i in range(2)]
+
+    # 16 displaced and 49 prompt tracks, one short of the fraction 1/4
+    fraction = 3 * J + 1
+    jets[fraction] = m.pack_jet(9000, 1000, 1500)
+    words += [m.pack_track(rng.randint(1, 3000), 1000 + i, 1500 - i, -(80 + i), 4) for i in range(16)]
+    words += [m.pack_track(1, 1000 - i, 1500 + i % 7, i % 25, 1) for i in range(49)]
+    while len(words) < m.BEATS * m.LANES - 1:
+        words.append(far_track(rng, quality=rng.randint(1, 15)))
+    rng.shuffle(words)
+    beats = full_beats([first] + words)
+
+    tracks = m.beat_tracks(beats)
+    assert m.jet_sums(tracks, m.unpack_jet(jets[veto]), defaults)[:3] == (1, 2, 16)
+    assert m.jet_sums(tracks, m.unpack_jet(jets[fraction]), defaults)[:2] == (49, 16)
+    assert m.crossing_result(tracks, jets, defaults) == 0
+    return beats, jets
+
+
 def run_minor():
+    margin_beats, margin_jets = margin_crossing(83)
     sc = Scenario("minor", 81)
     start, k = start_traffic(sc)
     defaults = m.default_config()
@@ -745,7 +776,10 @@ def run_minor():
     sc.crossing(start, 0, beats)
     sc.burst(start, 0, jets)
     starts = traffic(sc, start + m.BEATS, 4, 0, defaults, tags=[1, 2, 3, 4])
-    n = pause_until_cfg(sc, starts[-1] + TO_RESULT + 4, loaded)
+    margin = starts[-1] + m.BEATS
+    sc.crossing(margin, 5, margin_beats)
+    sc.burst(margin, 5, margin_jets)
+    n = pause_until_cfg(sc, margin + TO_RESULT + 4, loaded)
     k = sc.cfg_for_clk(n + 1)
     sc.update(k)
     s = sc.clk_for_cfg(k + 10)
