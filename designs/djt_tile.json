@@ -58,7 +58,8 @@
       "+test=tiles",
       "+test=errors",
       "+test=minor",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=handover"
     ]
   },
   "spec": "doc/spec.rst",

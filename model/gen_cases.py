@@ -31,6 +31,7 @@ class Scenario:
         self.jet_driven = set()
         self.figures = 0
         self.notes = []
+        self.either = {}
 
     # clk domain
 
@@ -147,12 +148,28 @@ class Scenario:
                 entry.cfg_in = self.rng.getrandbits(1)
         block = m.Block(J, PERIOD_PS, CFG_PERIOD_PS, CFG_PHASE_PS)
         self.model = block.run(self.clk, self.cfg)
-        if self.model["problems"]:
-            raise SystemExit(f"{self.name}: " + "; ".join(self.model["problems"][:6]))
+        split = {burst.read: self.either[burst.first] for burst in self.model["core"].accepted
+                 if burst.first in self.either}
+        self.either_results = {read + m.LATENCY: pair for read, pair in split.items()}
+        problems = [text for text in self.model["problems"]
+                    if not any(text.startswith(f"read start at edge {read} ") for read in split)]
+        if problems:
+            raise SystemExit(f"{self.name}: " + "; ".join(problems[:6]))
         return self.model
 
     def results(self):
-        return [(n, out[1], out[2]) for n, out in enumerate(self.model["outputs"], 1) if out[0]]
+        """(edge, tag, data, alternative), where a crossing read inside an update window may take either setting"""
+        outputs = []
+        for n, out in enumerate(self.model["outputs"], 1):
+            if not out[0]:
+                continue
+            if n in self.either_results:
+                before, after = self.either_results[n]
+                assert out[2] in (before, after)
+                outputs.append((n, out[1], before, after))
+            else:
+                outputs.append((n, out[1], out[2], None))
+        return outputs
 
 
 # stimulus building blocks
@@ -816,6 +833,52 @@ def run_minor():
     return sc
 
 
+def split_crossing(rng, before, after):
+    """a crossing with a third result when its tracks are classified under the earlier settings and cut under the later"""
+    mixed = dict(before)
+    for name in ("fraction_num", "fraction_den", "min_displaced", "veto_num", "veto_den"):
+        mixed[name] = after[name]
+    for _ in range(400):
+        jets = random_jets(rng, pt_low=200, pt_high=4000)
+        beats = random_crossing(rng, before, jets)
+        tracks = m.beat_tracks(beats)
+        results = [m.crossing_result(tracks, jets, config) for config in (before, after, mixed)]
+        if len(set(results)) == 3:
+            return beats, jets, results[0], results[1]
+    raise SystemExit("no crossing tells the mixed settings apart")
+
+
+def run_handover():
+    sc = Scenario("handover", 97)
+    start, k = start_traffic(sc)
+    rng = sc.rng
+    before = m.default_config()
+    after = m.default_config()
+    after.update(fraction_num=2, fraction_den=5, min_displaced=3, veto_num=3, veto_den=4)
+    after["prompt_d0"] = [40] * m.BINS
+    after["displaced_d0"] = [90] * m.BINS
+    loaded = sc.load(k + 1, after)
+    s = pause_until_cfg(sc, start, loaded)
+
+    # back-to-back crossings read before, inside and after the update window
+    count = 7
+    starts = [s + 4 + i * m.BEATS for i in range(count)]
+    update = sc.cfg_for_clk(starts[1] + TO_READ + 12)
+    low = sc.cfg_time(update) - PERIOD_PS
+    high = sc.cfg_time(update) + 8 * CFG_PERIOD_PS + 12 * PERIOD_PS
+    for i, first in enumerate(starts):
+        beats, jets, result_before, result_after = split_crossing(rng, before, after)
+        sc.crossing(first, i, beats)
+        sc.burst(first, i, jets)
+        if low <= sc.time(first + TO_READ) <= high:
+            sc.either[first] = (result_before, result_after)
+    sc.update(update)
+    assert starts[0] not in sc.either and starts[-1] not in sc.either
+    sc.notes.append(f"{len(sc.either)} crossings read inside the update window")
+    sc.edge(starts[-1] + TO_RESULT + 10)
+    return sc
+
+
 # radii squared with many lattice points (products of primes 4k+1), from 5 up to 4350
 CONE_RADII = [25, 100, 425, 1625, 5525, 19825, 67405, 229970, 644725, 1698385, 3626740, 6255405, 8978125,
               12257401, 16028909, 18925250]
@@ -960,7 +1023,8 @@ def run_mixed():
     return sc
 
 
-RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed]
+RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed,
+        run_handover]
 
 
 # files
@@ -1005,7 +1069,12 @@ def emit(sc):
         cfg_words.append(entry.rst_n | entry.cfg_in << 1 | entry.shift << 2 | entry.update << 3
                          | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5)
     results = sc.results()
-    result_words = [data | bx << 308 | n << 312 for n, bx, data in results]
+    result_words = []
+    for n, bx, data, alternative in results:
+        if alternative is None:
+            result_words.append(data | bx << 308 | n << 312)
+        else:
+            result_words += [data | bx << 308 | 1 << 311 | n << 312, alternative | bx << 308 | n << 312]
     track_words = []
     for valid, lanes in beats:
         word = valid << 512

@@ -95,6 +95,7 @@ module murex_djt_tb;
   integer read_starts [0:MAX_RESULTS-1];
   integer read_pointer = 0;
   integer cfg_checks = 0;
+  logic   settings_after = 1'b0;
 
   task automatic wait_ps(input longint ps);
     #(ps * 1.0e-3);
@@ -131,18 +132,38 @@ module murex_djt_tb;
     logic [2:0]   expect_bx;
     logic [307:0] expect_data;
     logic [343:0] entry;
+    logic         either;
+    logic [307:0] later_data;
     integer       latency;
     expect_valid = 1'b0;
     expect_bx = 3'd0;
     expect_data = '0;
+    either = 1'b0;
+    later_data = '0;
     if (result_pointer < results) begin
       entry = result_words[result_pointer];
       if (entry[343:312] == n) begin
         expect_valid = 1'b1;
         expect_bx = entry[310:308];
         expect_data = entry[307:0];
+        either = entry[311];
         result_pointer = result_pointer + 1;
+        if (either) begin
+          later_data = result_words[result_pointer][307:0];
+          result_pointer = result_pointer + 1;
+        end
       end
+    end
+
+    // A crossing read inside an update window may take the settings before or after the update. Once one
+    // crossing has the later settings, every following one must have them too.
+    if (either) begin
+      if (settings_after || rjet_data === later_data)
+        expect_data = later_data;
+      if (rjet_data === later_data)
+        settings_after = 1'b1;
+    end else if (expect_valid) begin
+      settings_after = 1'b0;
     end
     if (n < first_checked)
       return;
