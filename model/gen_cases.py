@@ -32,6 +32,9 @@ class Scenario:
         self.figures = 0
         self.notes = []
         self.either = {}
+        self.steps = set()
+        self.witness = 0
+        self.judged_if_later = set()
 
     # clk domain
 
@@ -151,8 +154,8 @@ class Scenario:
         split = {burst.read: self.either[burst.first] for burst in self.model["core"].accepted
                  if burst.first in self.either}
         self.either_results = {read + m.LATENCY: pair for read, pair in split.items()}
-        problems = [text for text in self.model["problems"]
-                    if not any(text.startswith(f"read start at edge {read} ") for read in split)]
+        allowed = [f"read start at edge {read} " for read in split] + [f"drop counted at edge {n} " for n in self.steps]
+        problems = [text for text in self.model["problems"] if not any(text.startswith(head) for head in allowed)]
         if problems:
             raise SystemExit(f"{self.name}: " + "; ".join(problems[:6]))
         return self.model
@@ -875,7 +878,23 @@ def run_handover():
     sc.update(update)
     assert starts[0] not in sc.either and starts[-1] not in sc.either
     sc.notes.append(f"{len(sc.either)} crossings read inside the update window")
-    sc.edge(starts[-1] + TO_RESULT + 10)
+
+    # A burst dropped one edge after the first read inside the window counts after the copy whenever that
+    # crossing shows the later settings, so the held status must then leave it out.
+    witness = min(sc.either)
+    step = witness + TO_READ + 1
+    sc.jet_pulse(step, rng.randrange(8))
+    sc.steps.add(step)
+    sc.witness = witness + TO_RESULT
+
+    # held status out through the next update
+    last = starts[-1] + TO_RESULT + 10
+    later = max(sc.cfg_for_clk(last), update + 8)
+    sc.update(later)
+    end = sc.shift_in(later + 1, [rng.getrandbits(1) for _ in range(m.STATUS_BITS)])
+    sc.judged_if_later = set(range(later, end + 1))
+    assert sc.time(sc.witness) < sc.cfg_time(later)
+    sc.edge(sc.clk_for_cfg(later) + 8 * CFG_PERIOD_PS // PERIOD_PS + 20)
     return sc
 
 
@@ -1067,7 +1086,7 @@ def emit(sc):
     cfg_words = []
     for k, (entry, out) in enumerate(zip(sc.cfg, model["cfg_out"]), 1):
         cfg_words.append(entry.rst_n | entry.cfg_in << 1 | entry.shift << 2 | entry.update << 3
-                         | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5)
+                         | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5 | int(k in sc.judged_if_later) << 6)
     results = sc.results()
     result_words = []
     for n, bx, data, alternative in results:
@@ -1088,7 +1107,7 @@ def emit(sc):
             word |= jet << (40 * i)
         jet_words.append(word)
     head = [J, len(clk_words), len(cfg_words), len(result_words), PERIOD_PS, CFG_PHASE_PS, CFG_PERIOD_PS,
-            sc.figures, FIRST_CHECKED_EDGE, len(track_words), len(jet_words)]
+            sc.figures, FIRST_CHECKED_EDGE, len(track_words), len(jet_words), sc.witness]
     write(f"{sc.name}.head.hex", hex_lines(head, 32))
     write(f"{sc.name}.clk.hex", hex_lines(clk_words, 64))
     write(f"{sc.name}.cfg.hex", hex_lines(cfg_words, 8))

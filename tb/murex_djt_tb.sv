@@ -82,6 +82,7 @@ module murex_djt_tb;
   integer cfg_period_ps;
   integer figures;
   integer first_checked;
+  integer witness_edge;
   real    limit_ns = 0.0;
 
   // checking state
@@ -96,6 +97,8 @@ module murex_djt_tb;
   integer read_pointer = 0;
   integer cfg_checks = 0;
   logic   settings_after = 1'b0;
+  logic   witness_later = 1'b0;
+  integer cfg_skipped = 0;
 
   task automatic wait_ps(input longint ps);
     #(ps * 1.0e-3);
@@ -165,6 +168,8 @@ module murex_djt_tb;
     end else if (expect_valid) begin
       settings_after = 1'b0;
     end
+    if (n == witness_edge && either)
+      witness_later = rjet_data === later_data;
     if (n < first_checked)
       return;
     if (rjet_valid !== expect_valid || rjet_bx !== expect_bx || rjet_data !== expect_data)
@@ -211,6 +216,12 @@ module murex_djt_tb;
     word = cfg_words[k - 1];
     if (!word[5])
       return;
+
+    // the held status is known only when the witness crossing proves that the copy came before the counter step
+    if (word[6] && !witness_later) begin
+      cfg_skipped = cfg_skipped + 1;
+      return;
+    end
     cfg_checks = cfg_checks + 1;
     if (cfg_out !== word[4])
       fail($sformatf("cfg edge %0d cfg_out expected %0d, seen %b", k, word[4], cfg_out));
@@ -247,6 +258,7 @@ module murex_djt_tb;
     cfg_period_ps = head[6];
     figures = head[7];
     first_checked = head[8];
+    witness_edge = head[11];
   endtask
 
   function automatic real end_ns();
@@ -265,6 +277,8 @@ module murex_djt_tb;
     if (result_pointer != results)
       fail($sformatf("%0d of %0d results were due before the end", result_pointer, results));
     $display("run %s: %0d clk edges, %0d results seen, %0d cfg_out checks", test, edges, seen_results, cfg_checks);
+    if (cfg_skipped != 0)
+      $display("%0d cfg_out checks left out, the witness crossing kept the earlier settings", cfg_skipped);
     if (figures != 0) begin
       if (seen_results != bursts)
         fail($sformatf("%0d bursts gave %0d results", bursts, seen_results));
