@@ -52,7 +52,7 @@ Cases
    * - File
      - One line for each
    * - ``RUN.head.hex``
-     - Run parameter: ``J``, ``clk`` edges, ``cfg_clk`` edges, results, ``clk`` period (ps), ``cfg_clk`` phase and period (ps), figures flag, first checked edge, track beats, jet beats.
+     - Run parameter: ``J``, ``clk`` edges, ``cfg_clk`` edges, results, ``clk`` period (ps), ``cfg_clk`` phase and period (ps), figures flag, first checked edge, track beats, jet beats, witness result edge (0 for none).
    * - ``RUN.clk.hex``
      - ``clk`` edge: ``[0]`` ``rst_n``, ``[1]`` ``trk_first``, ``[4:2]`` ``trk_bx``, ``[5]`` ``jet_first``, ``[8:6]`` ``jet_bx``, ``[22:9]`` track beat number, ``[34:23]`` jet beat number, ``[63:36]`` time in ps by which ``clk`` is held low before this edge.
    * - ``RUN.trk.hex``
@@ -60,16 +60,20 @@ Cases
    * - ``RUN.jet.hex``
      - Jet beat: ``jet_data``.
    * - ``RUN.cfg.hex``
-     - ``cfg_clk`` edge: ``[0]`` ``cfg_rst_n``, ``[1]`` ``cfg_in``, ``[2]`` ``cfg_shift``, ``[3]`` ``cfg_update``, ``[4]`` expected ``cfg_out``, ``[5]`` check enable.
+     - ``cfg_clk`` edge: ``[0]`` ``cfg_rst_n``, ``[1]`` ``cfg_in``, ``[2]`` ``cfg_shift``, ``[3]`` ``cfg_update``, ``[4]`` expected ``cfg_out``, ``[5]`` check enable, ``[6]`` checked only if the witness result has the later settings.
    * - ``RUN.res.hex``
-     - Result: ``rjet_data`` at ``[307:0]``, ``rjet_bx`` at ``[310:308]``, edge at ``[343:312]``.
+     - Result: ``rjet_data`` at ``[307:0]``, ``rjet_bx`` at ``[310:308]``, edge at ``[343:312]``. ``[311]`` marks a crossing read inside an update window. Its ``rjet_data`` is then that of the earlier settings, and the next line holds the result under the later settings for the same edge.
 
 Outside crossings and bursts the track and jet ports carry random words, tags and valid bits, and the reserved bits of every track word are random.
+
+A read start inside an update window is refused in every run but ``handover``. There the generator computes the result of each crossing read inside the window under both settings, checks that the model's result is one of them, and writes both.
 
 Testbench
 ---------
 
 The testbench runs once for each ``+test=RUN`` and takes the ``clk`` period from ``+period_ns``. ``cfg_clk`` has a 10 ns period with its first rising edge at 3.217 ns, so its edges never meet those of ``clk``. Inputs change at the falling edge before the rising edge that samples them, and outputs are compared at the falling edge after the rising edge that drives them. Both resets fall just after time zero, so the synchronisers see an asserting edge. Outputs are compared from ``clk`` edge 3 and ``cfg_out`` from ``cfg_clk`` edge 2.
+
+A result marked as read inside an update window may match either setting. Once one such result has the later settings, every following marked result must have them as well, so a crossing never mixes the two and the settings never go back. A crossing whose result has the later settings was read after the copy, so a counter step after its read start must be missing from the status snapshot. The run parameters name one such result as the witness, and the ``cfg_out`` checks that depend on it are made only if it has the later settings. Otherwise the run prints how many checks it left out.
 
 When nothing is in flight in the core and no handshake is open, some runs stop ``clk`` while the ring shifts a whole configuration, which keeps them short. The ``ring_reset`` run also stops it inside a handshake that a ring reset has withdrawn. A watchdog ends any run 2 us after its last scheduled edge. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, after at most 20 mismatch reports with edge, expected and seen values.
 
@@ -117,18 +121,37 @@ Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Coll
      - Acceptance and drops, the newer of two entries, no result for a crossing closed after its burst, ``drop_count`` 8 and ``bad_count`` 3.
      - S3, S5, burst against the table write, ``trk_first`` before the 28th beat, burst while the next-jet buffer is full
    * - ``minor``
-     - Default settings: tracks of quality 0 and 1, eight tracks of pT 16383 in one jet. Then thresholds that overlap in some bins, a cut of zero displaced tracks, a cone of radius about 2100, tracks with eta and d0 at -2048, a jet whose prompt sum saturates exactly at the veto, empty jets.
-     - Quality cut, saturated displaced and prompt sums, flags kept exclusive, bin 7 and ``|d0|`` 2047 at -2048, no jet passes without a displaced track, counts near 224.
-     - R5, R14
+     - Default settings: tracks of quality 0 and 1, eight tracks of pT 16383 in one jet. A crossing with two jets in slot 1 of their tiles and no other valid jet: one with a prompt sum of 16 from the first beat alone at jet pT 31, the other with 16 displaced and 49 prompt tracks. Then thresholds that overlap in some bins, a cut of zero displaced tracks, a cone of radius about 2100, tracks with eta and d0 at -2048, a jet whose prompt sum saturates exactly at the veto, empty jets.
+     - Quality cut, saturated displaced and prompt sums, flags kept exclusive, bin 7 and ``|d0|`` 2047 at -2048, no jet passes without a displaced track, counts near 224. Both slot 1 jets fail, one on the veto and one on the fraction, each by the least step.
+     - R5, R14, bit 4 of the running prompt sum and of the displaced product
    * - ``mixed``
      - Four configurations in turn, each loaded while ``clk`` is stopped: a cone of radius above 5400, a cone of radius about 30 with no quality cut, no prompt tracks with a zero veto and a full fraction, and a quality cut of 15 with large fractions. Eight crossings under each, with burst delays that grow from 0 up to 111. Then a cone sweep under 16 radii from 5 to 4350, chosen with many lattice points on the circle. In each crossing all ``8J`` jets sit on one spot and four of them are valid, and every track lies on the circle or one lattice step inside or outside it, with both signs of each difference. Every jet is valid in two crossings under each radius.
      - Every result word under settings far from the defaults. The counts of every cone at its boundary, in every tile, slot and lane.
      - Arithmetic widths of cone, cuts and thresholds, bits of the cone differences, squares and compare
+   * - ``handover``
+     - Seven back-to-back crossings under the defaults, with one update to other thresholds and cuts accepted between the second and third read starts, so that four reads fall inside its window. Each crossing gives a third result if its tracks are classified under one setting and its jets cut under the other. A burst dropped one edge after the third read start, then the held status read out through a second update after the last result.
+     - The first two crossings with the defaults, the last one with the new settings, each crossing in the window under one setting and never back. The held status without the drop, judged when the third crossing has the new settings.
+     - Configuration never splits a crossing, snapshot taken with the copy
 
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. At the top level it catches 29 of 30 and 17 of 20, at the tile level (the tile's modules, tested where they stand in the top) 27 of 30 and 17 of 20 (runs record r02). The survivors are listed there with the reason each one survives. Three of them need a configuration change or a counter step at a known edge inside the update handshake, which the interface manual bounds only as a whole, so no run can place them. One needs a scan-mode run, which the testbench does not drive.
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. The tile's modules are tested where they stand in the top, with the mutant in all eight tiles. The runs record r02 lists the survivors of each draw with the reason each one survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``murex_djt``
+     - 29 of 30
+     - 19 of 20
+   * - ``djt_tile``
+     - 29 of 30
+     - 18 of 20
+
+The slot 1 jets of the ``minor`` run catch a stuck bit of a tile's running prompt sum and of its displaced product. The ``handover`` run catches a tile's closing cuts loaded on every beat but the last, the sequencer's settings enable stuck at 1 and the shadow copy repeated while the request is high. The five survivors left change no output of the assembled block. They are a strobe of the tile's merge that equals its chain input in the row, a tile's result load enable at both levels, which only reloads an unchanged closing buffer, the close marker's reset, which the core reset's 32-cycle hold makes redundant, and a feeder's reset value that no tile reads.
 
 Own checks
 ----------
