@@ -31,6 +31,10 @@ class Scenario:
         self.jet_driven = set()
         self.figures = 0
         self.notes = []
+        self.either = {}
+        self.steps = set()
+        self.witness = 0
+        self.judged_if_later = set()
 
     # clk domain
 
@@ -147,12 +151,28 @@ class Scenario:
                 entry.cfg_in = self.rng.getrandbits(1)
         block = m.Block(J, PERIOD_PS, CFG_PERIOD_PS, CFG_PHASE_PS)
         self.model = block.run(self.clk, self.cfg)
-        if self.model["problems"]:
-            raise SystemExit(f"{self.name}: " + "; ".join(self.model["problems"][:6]))
+        split = {burst.read: self.either[burst.first] for burst in self.model["core"].accepted
+                 if burst.first in self.either}
+        self.either_results = {read + m.LATENCY: pair for read, pair in split.items()}
+        allowed = [f"read start at edge {read} " for read in split] + [f"drop counted at edge {n} " for n in self.steps]
+        problems = [text for text in self.model["problems"] if not any(text.startswith(head) for head in allowed)]
+        if problems:
+            raise SystemExit(f"{self.name}: " + "; ".join(problems[:6]))
         return self.model
 
     def results(self):
-        return [(n, out[1], out[2]) for n, out in enumerate(self.model["outputs"], 1) if out[0]]
+        """(edge, tag, data, alternative), where a crossing read inside an update window may take either setting"""
+        outputs = []
+        for n, out in enumerate(self.model["outputs"], 1):
+            if not out[0]:
+                continue
+            if n in self.either_results:
+                before, after = self.either_results[n]
+                assert out[2] in (before, after)
+                outputs.append((n, out[1], before, after))
+            else:
+                outputs.append((n, out[1], out[2], None))
+        return outputs
 
 
 # stimulus building blocks
@@ -715,7 +735,38 @@ def run_errors():
     return sc
 
 
+def margin_crossing(seed):
+    """default settings, two jets in slot 1 that miss a cut by the least step"""
+    rng = random.Random(seed)
+    defaults = m.default_config()
+    jets = [m.pack_jet(rng.randint(100, 60000), rng.randint(-600, 600), rng.randint(0, 2047), 0)
+            for _ in range(JETS)]
+
+    # prompt sum 16 from the first beat alone, one over the veto at pT 31
+    veto = J + 1
+    jets[veto] = m.pack_jet(31, -1000, 300)
+    first = m.pack_track(16, -1000, 300, 7, 3)
+    words = [m.pack_track(rng.randint(40, 900), -1000 + i, 301, 100 + i, 2) for i in range(2)]
+
+    # 16 displaced and 49 prompt tracks, one short of the fraction 1/4
+    fraction = 3 * J + 1
+    jets[fraction] = m.pack_jet(9000, 1000, 1500)
+    words += [m.pack_track(rng.randint(1, 3000), 1000 + i, 1500 - i, -(80 + i), 4) for i in range(16)]
+    words += [m.pack_track(1, 1000 - i, 1500 + i % 7, i % 25, 1) for i in range(49)]
+    while len(words) < m.BEATS * m.LANES - 1:
+        words.append(far_track(rng, quality=rng.randint(1, 15)))
+    rng.shuffle(words)
+    beats = full_beats([first] + words)
+
+    tracks = m.beat_tracks(beats)
+    assert m.jet_sums(tracks, m.unpack_jet(jets[veto]), defaults)[:3] == (1, 2, 16)
+    assert m.jet_sums(tracks, m.unpack_jet(jets[fraction]), defaults)[:2] == (49, 16)
+    assert m.crossing_result(tracks, jets, defaults) == 0
+    return beats, jets
+
+
 def run_minor():
+    margin_beats, margin_jets = margin_crossing(83)
     sc = Scenario("minor", 81)
     start, k = start_traffic(sc)
     defaults = m.default_config()
@@ -745,7 +796,10 @@ def run_minor():
     sc.crossing(start, 0, beats)
     sc.burst(start, 0, jets)
     starts = traffic(sc, start + m.BEATS, 4, 0, defaults, tags=[1, 2, 3, 4])
-    n = pause_until_cfg(sc, starts[-1] + TO_RESULT + 4, loaded)
+    margin = starts[-1] + m.BEATS
+    sc.crossing(margin, 5, margin_beats)
+    sc.burst(margin, 5, margin_jets)
+    n = pause_until_cfg(sc, margin + TO_RESULT + 4, loaded)
     k = sc.cfg_for_clk(n + 1)
     sc.update(k)
     s = sc.clk_for_cfg(k + 10)
@@ -779,6 +833,68 @@ def run_minor():
     sc.burst(s + m.BEATS + 2, 6, empty)
     starts = traffic(sc, s + 2 * m.BEATS, 5, 2, settings, tags=[7, 0, 1, 2, 3], other=defaults)
     sc.edge(starts[-1] + 2 + TO_RESULT + 10)
+    return sc
+
+
+def split_crossing(rng, before, after):
+    """a crossing with a third result when its tracks are classified under the earlier settings and cut under the later"""
+    mixed = dict(before)
+    for name in ("fraction_num", "fraction_den", "min_displaced", "veto_num", "veto_den"):
+        mixed[name] = after[name]
+    for _ in range(400):
+        jets = random_jets(rng, pt_low=200, pt_high=4000)
+        beats = random_crossing(rng, before, jets)
+        tracks = m.beat_tracks(beats)
+        results = [m.crossing_result(tracks, jets, config) for config in (before, after, mixed)]
+        if len(set(results)) == 3:
+            return beats, jets, results[0], results[1]
+    raise SystemExit("no crossing tells the mixed settings apart")
+
+
+def run_handover():
+    sc = Scenario("handover", 97)
+    start, k = start_traffic(sc)
+    rng = sc.rng
+    before = m.default_config()
+    after = m.default_config()
+    after.update(fraction_num=2, fraction_den=5, min_displaced=3, veto_num=3, veto_den=4)
+    after["prompt_d0"] = [40] * m.BINS
+    after["displaced_d0"] = [90] * m.BINS
+    loaded = sc.load(k + 1, after)
+    s = pause_until_cfg(sc, start, loaded)
+
+    # back-to-back crossings read before, inside and after the update window
+    count = 7
+    starts = [s + 4 + i * m.BEATS for i in range(count)]
+    update = sc.cfg_for_clk(starts[1] + TO_READ + 12)
+    low = sc.cfg_time(update) - PERIOD_PS
+    high = sc.cfg_time(update) + 8 * CFG_PERIOD_PS + 12 * PERIOD_PS
+    for i, first in enumerate(starts):
+        beats, jets, result_before, result_after = split_crossing(rng, before, after)
+        sc.crossing(first, i, beats)
+        sc.burst(first, i, jets)
+        if low <= sc.time(first + TO_READ) <= high:
+            sc.either[first] = (result_before, result_after)
+    sc.update(update)
+    assert starts[0] not in sc.either and starts[-1] not in sc.either
+    sc.notes.append(f"{len(sc.either)} crossings read inside the update window")
+
+    # A burst dropped one edge after the first read inside the window counts after the copy whenever that
+    # crossing shows the later settings, so the held status must then leave it out.
+    witness = min(sc.either)
+    step = witness + TO_READ + 1
+    sc.jet_pulse(step, rng.randrange(8))
+    sc.steps.add(step)
+    sc.witness = witness + TO_RESULT
+
+    # held status out through the next update
+    last = starts[-1] + TO_RESULT + 10
+    later = max(sc.cfg_for_clk(last), update + 8)
+    sc.update(later)
+    end = sc.shift_in(later + 1, [rng.getrandbits(1) for _ in range(m.STATUS_BITS)])
+    sc.judged_if_later = set(range(later, end + 1))
+    assert sc.time(sc.witness) < sc.cfg_time(later)
+    sc.edge(sc.clk_for_cfg(later) + 8 * CFG_PERIOD_PS // PERIOD_PS + 20)
     return sc
 
 
@@ -926,7 +1042,8 @@ def run_mixed():
     return sc
 
 
-RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed]
+RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed,
+        run_handover]
 
 
 # files
@@ -969,9 +1086,14 @@ def emit(sc):
     cfg_words = []
     for k, (entry, out) in enumerate(zip(sc.cfg, model["cfg_out"]), 1):
         cfg_words.append(entry.rst_n | entry.cfg_in << 1 | entry.shift << 2 | entry.update << 3
-                         | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5)
+                         | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5 | int(k in sc.judged_if_later) << 6)
     results = sc.results()
-    result_words = [data | bx << 308 | n << 312 for n, bx, data in results]
+    result_words = []
+    for n, bx, data, alternative in results:
+        if alternative is None:
+            result_words.append(data | bx << 308 | n << 312)
+        else:
+            result_words += [data | bx << 308 | 1 << 311 | n << 312, alternative | bx << 308 | n << 312]
     track_words = []
     for valid, lanes in beats:
         word = valid << 512
@@ -985,7 +1107,7 @@ def emit(sc):
             word |= jet << (40 * i)
         jet_words.append(word)
     head = [J, len(clk_words), len(cfg_words), len(result_words), PERIOD_PS, CFG_PHASE_PS, CFG_PERIOD_PS,
-            sc.figures, FIRST_CHECKED_EDGE, len(track_words), len(jet_words)]
+            sc.figures, FIRST_CHECKED_EDGE, len(track_words), len(jet_words), sc.witness]
     write(f"{sc.name}.head.hex", hex_lines(head, 32))
     write(f"{sc.name}.clk.hex", hex_lines(clk_words, 64))
     write(f"{sc.name}.cfg.hex", hex_lines(cfg_words, 8))

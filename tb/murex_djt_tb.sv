@@ -82,6 +82,7 @@ module murex_djt_tb;
   integer cfg_period_ps;
   integer figures;
   integer first_checked;
+  integer witness_edge;
   real    limit_ns = 0.0;
 
   // checking state
@@ -95,6 +96,9 @@ module murex_djt_tb;
   integer read_starts [0:MAX_RESULTS-1];
   integer read_pointer = 0;
   integer cfg_checks = 0;
+  logic   settings_after = 1'b0;
+  logic   witness_later = 1'b0;
+  integer cfg_skipped = 0;
 
   task automatic wait_ps(input longint ps);
     #(ps * 1.0e-3);
@@ -131,19 +135,41 @@ module murex_djt_tb;
     logic [2:0]   expect_bx;
     logic [307:0] expect_data;
     logic [343:0] entry;
+    logic         either;
+    logic [307:0] later_data;
     integer       latency;
     expect_valid = 1'b0;
     expect_bx = 3'd0;
     expect_data = '0;
+    either = 1'b0;
+    later_data = '0;
     if (result_pointer < results) begin
       entry = result_words[result_pointer];
       if (entry[343:312] == n) begin
         expect_valid = 1'b1;
         expect_bx = entry[310:308];
         expect_data = entry[307:0];
+        either = entry[311];
         result_pointer = result_pointer + 1;
+        if (either) begin
+          later_data = result_words[result_pointer][307:0];
+          result_pointer = result_pointer + 1;
+        end
       end
     end
+
+    // A crossing read inside an update window may take the settings before or after the update. Once one
+    // crossing has the later settings, every following one must have them too.
+    if (either) begin
+      if (settings_after || rjet_data === later_data)
+        expect_data = later_data;
+      if (rjet_data === later_data)
+        settings_after = 1'b1;
+    end else if (expect_valid) begin
+      settings_after = 1'b0;
+    end
+    if (n == witness_edge && either)
+      witness_later = rjet_data === later_data;
     if (n < first_checked)
       return;
     if (rjet_valid !== expect_valid || rjet_bx !== expect_bx || rjet_data !== expect_data)
@@ -190,6 +216,12 @@ module murex_djt_tb;
     word = cfg_words[k - 1];
     if (!word[5])
       return;
+
+    // the held status is known only when the witness crossing proves that the copy came before the counter step
+    if (word[6] && !witness_later) begin
+      cfg_skipped = cfg_skipped + 1;
+      return;
+    end
     cfg_checks = cfg_checks + 1;
     if (cfg_out !== word[4])
       fail($sformatf("cfg edge %0d cfg_out expected %0d, seen %b", k, word[4], cfg_out));
@@ -226,6 +258,7 @@ module murex_djt_tb;
     cfg_period_ps = head[6];
     figures = head[7];
     first_checked = head[8];
+    witness_edge = head[11];
   endtask
 
   function automatic real end_ns();
@@ -244,6 +277,8 @@ module murex_djt_tb;
     if (result_pointer != results)
       fail($sformatf("%0d of %0d results were due before the end", result_pointer, results));
     $display("run %s: %0d clk edges, %0d results seen, %0d cfg_out checks", test, edges, seen_results, cfg_checks);
+    if (cfg_skipped != 0)
+      $display("%0d cfg_out checks left out, the witness crossing kept the earlier settings", cfg_skipped);
     if (figures != 0) begin
       if (seen_results != bursts)
         fail($sformatf("%0d bursts gave %0d results", bursts, seen_results));
