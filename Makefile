@@ -103,7 +103,7 @@ $(2)/stamps/global_place: $(2)/pdn.odb $(4) FORCE
 	$$(call stamp,$$< flow/global_place.tcl flow/gpl_checks.tcl flow/scan.tcl $$(wildcard flow/$(1)/global_place.tcl) $$($(1)_FLOW))
 
 $(2)/stamps/place: $(2)/global_place.odb $(4) FORCE
-	$$(call stamp,$$< flow/place.tcl flow/image.py $$(wildcard flow/$(1)/place.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/place.tcl flow/image.py flow/canvas.py $$(wildcard flow/$(1)/place.tcl) $$($(1)_FLOW))
 
 $(2)/stamps/cts: $(2)/place.odb $(4) FORCE
 	$$(call stamp,$$< flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl) $$($(1)_FLOW))
@@ -112,7 +112,7 @@ $(2)/stamps/route: $(2)/cts.odb $(4) FORCE
 	$$(call stamp,$$< flow/route.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_FLOW))
 
 $(2)/stamps/finish: $(2)/route.odb $(4) FORCE
-	$$(call stamp,$$< flow/finish.tcl flow/image.py $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/finish.tcl flow/image.py flow/canvas.py $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/synth.v: $(2)/stamps/synth | $$(KIT_COPIES)
 	$$(call run_stage,$(2),synth,env $(3) $$(YOSYS) -c flow/synth.tcl)
