@@ -388,6 +388,29 @@ def pin_bit(port, pin, index):
 
 # cell models
 
+MACRO_DEFINE = re.compile(r"^`define\s+(\w+)\(([\w\s,]*)\)[ \t]*\\\n((?:[^\n]*\\\n)*[^\n]*)$", re.M)
+
+
+def expand_macros(text):
+    # The sequential models write each body once, as a macro used for every drive strength.
+    macros = {}
+    for match in MACRO_DEFINE.finditer(text):
+        formals = [name.strip() for name in match.group(2).split(",")]
+        macros[match.group(1)] = (formals, re.sub(r"[ \t]*\\\n", "\n", match.group(3)))
+    if not macros:
+        return text
+
+    def expand(match):
+        formals, body = macros[match.group(1)]
+        actuals = [value.strip() for value in match.group(2).split(",")]
+        for formal, actual in zip(formals, actuals):
+            body = re.sub(rf"\b{formal}\b", actual, body)
+        return body
+
+    text = MACRO_DEFINE.sub("", text)
+    return re.sub(r"`(" + "|".join(macros) + r")\(([^)]*)\)", expand, text)
+
+
 def prepare_models(kit, sequential, masters, out_path):
     modules = {}
     for path in [os.path.join(kit, name) for name in KIT_MODEL_FILES] + [sequential]:
@@ -396,6 +419,8 @@ def prepare_models(kit, sequential, masters, out_path):
                 text = handle.read()
         except OSError as error:
             raise CannotRun(f"cannot read cell models {path}: {error}")
+        if path == sequential:
+            text = expand_macros(text)
         for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.S | re.M):
             if path == sequential or match.group(1) not in modules:
                 modules[match.group(1)] = match.group(0)

@@ -3,61 +3,43 @@
 // models, which update on nonblocking assignments. Names follow the kit's RVT models and are retargeted per
 // threshold voltage by the bench scripts.
 
-module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
-    output reg QN;
-    input D, SE, SI, CLK;
-
-    always @(posedge CLK)
-        QN <= ~(SE ? SI : D);
+// one body for each kind of cell, used for every drive strength
+`define ASAP7_SCAN_FLOP(cell) \
+module cell (QN, D, SE, SI, CLK); \
+    output reg QN; \
+    input D, SE, SI, CLK; \
+\
+    always @(posedge CLK) \
+        QN <= ~(SE ? SI : D); \
 endmodule
 
-module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
-    output reg QN;
-    input D, SE, SI, CLK;
-
-    always @(posedge CLK)
-        QN <= ~(SE ? SI : D);
+`define ASAP7_FLOP(cell) \
+module cell (QN, D, CLK); \
+    output reg QN; \
+    input D, CLK; \
+\
+    always @(posedge CLK) \
+        QN <= ~D; \
 endmodule
 
-module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
-    output reg QN;
-    input D, SE, SI, CLK;
-
-    always @(posedge CLK)
-        QN <= ~(SE ? SI : D);
+`define ASAP7_LATCH(cell) \
+module cell (Q, D, CLK); \
+    output reg Q; \
+    input D, CLK; \
+\
+    always @(CLK or D) \
+        if (!CLK) \
+            Q <= D; \
 endmodule
 
-module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
-    output reg QN;
-    input D, SE, SI, CLK;
+`ASAP7_SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`ASAP7_SCAN_FLOP(SDFHx4_ASAP7_75t_R)
 
-    always @(posedge CLK)
-        QN <= ~(SE ? SI : D);
-endmodule
-
-module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
-    output reg QN;
-    input D, CLK;
-
-    always @(posedge CLK)
-        QN <= ~D;
-endmodule
-
-module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
-    output reg QN;
-    input D, CLK;
-
-    always @(posedge CLK)
-        QN <= ~D;
-endmodule
-
-module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
-    output reg QN;
-    input D, CLK;
-
-    always @(posedge CLK)
-        QN <= ~D;
-endmodule
+`ASAP7_FLOP(DFFHQNx1_ASAP7_75t_R)
+`ASAP7_FLOP(DFFHQNx2_ASAP7_75t_R)
+`ASAP7_FLOP(DFFHQNx3_ASAP7_75t_R)
 
 // SETN wins when both are low, as in the kit's table
 module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
@@ -73,32 +55,9 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
             QN <= ~D;
 endmodule
 
-module DLLx1_ASAP7_75t_R (Q, D, CLK);
-    output reg Q;
-    input D, CLK;
-
-    always @(CLK or D)
-        if (!CLK)
-            Q <= D;
-endmodule
-
-module DLLx2_ASAP7_75t_R (Q, D, CLK);
-    output reg Q;
-    input D, CLK;
-
-    always @(CLK or D)
-        if (!CLK)
-            Q <= D;
-endmodule
-
-module DLLx3_ASAP7_75t_R (Q, D, CLK);
-    output reg Q;
-    input D, CLK;
-
-    always @(CLK or D)
-        if (!CLK)
-            Q <= D;
-endmodule
+`ASAP7_LATCH(DLLx1_ASAP7_75t_R)
+`ASAP7_LATCH(DLLx2_ASAP7_75t_R)
+`ASAP7_LATCH(DLLx3_ASAP7_75t_R)
 
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
     output GCLK;
@@ -111,3 +70,7 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable;
 endmodule
+
+`undef ASAP7_SCAN_FLOP
+`undef ASAP7_FLOP
+`undef ASAP7_LATCH
