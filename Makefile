@@ -112,7 +112,7 @@ $(2)/stamps/route: $(2)/cts.odb $(4) FORCE
 	$$(call stamp,$$< flow/route.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_FLOW))
 
 $(2)/stamps/finish: $(2)/route.odb $(4) FORCE
-	$$(call stamp,$$< flow/finish.tcl flow/image.py flow/canvas.py $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/finish.tcl flow/fill_stream.tcl flow/image.py flow/canvas.py $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/synth.v: $(2)/stamps/synth | $$(KIT_COPIES)
 	$$(call run_stage,$(2),synth,env $(3) $$(YOSYS) -c flow/synth.tcl)
@@ -141,7 +141,7 @@ $(2)/final.odb: $(2)/stamps/finish | $$(KIT_COPIES)
 	$$(call run_stage,$(2),finish,env $(3) $$(OPENROAD) flow/finish.tcl)
 
 $(2)/stamps/eco: $(2)/final.odb $(4) FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl flow/fill_stream.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
 
 $(2)/eco.odb: $(2)/stamps/eco | $$(KIT_COPIES)
 	$$(call run_stage,$(2),eco,env $(3) $$(OPENROAD) flow/eco.tcl)

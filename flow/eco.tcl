@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/fill_stream.tcl
 
 # Hold is mended to 6 ps because a tile's paths read 4 to 6 ps worse in flat timing than alone.
 set eco_hold_margin 6
@@ -268,25 +269,13 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 
 # fill
-set fillers {}
-foreach vt $vt_flavours {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
+fill_routed
 
 # views
 write_stage eco
 write_verilog $run/eco.v
 write_def $run/eco.def
-
-set stream_lefs {}
-set stream_gds {}
-if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/finish.tcl]} {
-    source $::env(FLOW_DIR)/$::env(LEVEL)/finish.tcl
-}
-stream_layout eco $stream_lefs $stream_gds
+stream_stage eco
 
 # reports
 puts "hold endpoints after the ECO:"
