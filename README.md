@@ -39,7 +39,6 @@ The RTL is frozen at commit cac4aa1, its last change (the output stage's own res
 - The east feed's padding search corrects its placement estimate by the lag that extraction showed in run r11 (27 ps at SS, 16 ps at FF). A change to the output stage or the trunk needs the lag measured again. The top's spread over all registers, 97.8 ps at SS, is within 2.2 ps of its target.
 - The tile's timing models are written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which stand for the top's tree and the neighbours' drivers and are worth up to 11 ps on three inputs against flat timing. Flat timing, which meets both checks on every crossing, is the reference between the levels. Runs r11 and r12 used models that counted each output's wire twice.
 - The finish stage's timing summary reads the extractor's parasitics once for both corners, so its hold figure is only indicative. The ECO stage extracts each corner from SPEF and is the reference before sign-off.
-- Fill and streaming are written out in both `flow/finish.tcl` and `flow/eco.tcl`, `scripts/layout_picture.py` repeats the drawing and PNG helpers of `flow/image.py`, and `tb/asap7_sequential_cells.v` repeats the body of each flop model for its drive strengths.
 - The bump array of 21.6 um with 16 um pads is the specification's assumption, not a package rule.
 
 ## Documents
