@@ -10,6 +10,8 @@ open_stage $::env(HANDOFF_DB)
 estimate_parasitics -placement
 
 # one model per corner, with the supplies dropped and the area closed as in the hand-off
+# With every corner in one session the fast models get the slow clock-to-output. They serve only the top's
+# floorplan and grid stages, which time nothing, and must never stand in for the hand-off's models.
 foreach corner $corners {
     set model $out/${design}_$corner_tag($corner).lib
     write_timing_model -scene $corner -library_name ${design}_$corner_tag($corner) -cell_name $design $model.tmp
