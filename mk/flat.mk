@@ -1,4 +1,5 @@
-# Flat timing and clock skew of the assembled top, on the hand-off views of both levels.
+# Flat timing and clock skew of the assembled top, on the hand-off views of both levels, and the tile models'
+# agreement with flat timing.
 FLAT_DIR ?= $(BUILD)/flat
 TOP_NETLIST ?= $(BUILD)/handoff/murex_djt/murex_djt.v
 TILE_NETLIST ?= $(BUILD)/handoff/djt_tile/djt_tile.v
@@ -13,11 +14,12 @@ FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 TIMING_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),timing_$(mode)_$(corner)))
 SKEW_RUNS := $(foreach corner,$(FLAT_CORNERS),skew_func_$(corner))
+AGREEMENT_RUNS := $(foreach corner,$(FLAT_CORNERS),agreement_$(corner))
 FLAT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) KIT_COPY=$(abspath $(BUILD)/kit) \
 	VIEWS_DIR=$(abspath $(BUILD)/handoff/djt_tile) LEVEL=murex_djt
 
-.PHONY: flat-timing clock-skew flat-timing-fault clock-skew-fault $(TIMING_RUNS) $(SKEW_RUNS) \
-	fault_timing_func_SS fault_skew_func_FF
+.PHONY: flat-timing clock-skew flat-timing-fault clock-skew-fault view-agreement \
+	$(TIMING_RUNS) $(SKEW_RUNS) $(AGREEMENT_RUNS) fault_timing_func_SS fault_skew_func_FF
 
 # one session per check, mode and corner
 # $(1) script, $(2) run name, $(3) extra SDC files. The run folder is emptied first, so a run that stops early
@@ -86,3 +88,37 @@ clock-skew-fault: fault_skew_func_FF
 	@grep -q "^FAIL tile2_tile3 " $(FLAT_DIR)/$</run.log
 	@awk '$$1 == "tile2_tile3" && $$3 < -$(NEIGHBOUR_TARGET) { found = 1 } END { exit !found }' $(FLAT_DIR)/$</summary.txt
 	@echo "clock skew failed on the slowed tile, as it must"
+
+# tile models against flat timing
+# The flat session with its reference pin comes first, then the top with every tile by its timing model, and the
+# slack through a fixed sample of tile pins is compared. It is a report and holds the difference to no bound. It
+# fails only when a session stops or a sample pin has no path. The model is named by file, so that no hand-off
+# rule writes it again.
+TILE_MODEL ?= $(BUILD)/handoff/djt_tile/djt_tile_$(CORNER).lib
+
+# $(1) run name, $(2) tile model, $(3) flat run name
+define model_session
+	@mkdir -p $(FLAT_DIR)/$(1)/model
+	@echo "$(1)/model: $(FLAT_DIR)/$(1)/model/run.log"
+	@env $(FLAT_ENV) CORNER=$(CORNER) SDC_FILES="constraints/murex_djt.$(MODE).sdc" TOP_NETLIST=$(TOP_NETLIST) \
+		TOP_SPEF=$(TOP_SPEF) TILE_MODEL=$(2) REFERENCE_FILE=$(FLAT_DIR)/$(3)/flat/reference/reference.txt \
+		OUT_DIR=$(FLAT_DIR)/$(1)/model /usr/bin/time -f "%e s, %M kB" -o $(FLAT_DIR)/$(1)/model/run.time \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/view_agreement.tcl \
+		> $(FLAT_DIR)/$(1)/model/run.log 2>&1 || true
+	@tail -1 $(FLAT_DIR)/$(1)/model/run.log
+	@python3 scripts/view_agreement.py --corner $(CORNER) --model $(FLAT_DIR)/$(1)/model/slack.txt \
+		--flat $(FLAT_DIR)/$(3)/flat/slack.txt --out $(FLAT_DIR)/$(1)/table.txt
+endef
+
+$(AGREEMENT_RUNS): CORNER = $(lastword $(subst _, ,$@))
+$(AGREEMENT_RUNS): MODE = func
+
+$(AGREEMENT_RUNS):
+	@rm -rf $(FLAT_DIR)/$@
+	$(call flat_session,scripts/view_agreement.tcl,$@/flat,)
+	$(call model_session,$@,$(TILE_MODEL),$@)
+
+view-agreement: $(AGREEMENT_RUNS)
+	@for run in $(AGREEMENT_RUNS); do tail -1 $(FLAT_DIR)/$$run/table.txt; \
+		for session in flat model; do echo "      $$run/$$session $$(tail -1 $(FLAT_DIR)/$$run/$$session/run.time)"; done; \
+	done
