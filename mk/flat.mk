@@ -19,7 +19,8 @@ FLAT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR)
 	VIEWS_DIR=$(abspath $(BUILD)/handoff/djt_tile) LEVEL=murex_djt
 
 .PHONY: flat-timing clock-skew flat-timing-fault clock-skew-fault view-agreement \
-	$(TIMING_RUNS) $(SKEW_RUNS) $(AGREEMENT_RUNS) fault_timing_func_SS fault_skew_func_FF
+	view-agreement-fault $(TIMING_RUNS) $(SKEW_RUNS) $(AGREEMENT_RUNS) fault_timing_func_SS fault_skew_func_FF \
+	fault_agreement_SS
 
 # one session per check, mode and corner
 # $(1) script, $(2) run name, $(3) extra SDC files. The run folder is emptied first, so a run that stops early
@@ -110,8 +111,8 @@ define model_session
 		--flat $(FLAT_DIR)/$(3)/flat/slack.txt --out $(FLAT_DIR)/$(1)/table.txt
 endef
 
-$(AGREEMENT_RUNS): CORNER = $(lastword $(subst _, ,$@))
-$(AGREEMENT_RUNS): MODE = func
+$(AGREEMENT_RUNS) fault_agreement_SS: CORNER = $(lastword $(subst _, ,$@))
+$(AGREEMENT_RUNS) fault_agreement_SS: MODE = func
 
 $(AGREEMENT_RUNS):
 	@rm -rf $(FLAT_DIR)/$@
@@ -122,3 +123,22 @@ view-agreement: $(AGREEMENT_RUNS)
 	@for run in $(AGREEMENT_RUNS); do tail -1 $(FLAT_DIR)/$$run/table.txt; \
 		for session in flat model; do echo "      $$run/$$session $$(tail -1 $(FLAT_DIR)/$$run/$$session/run.time)"; done; \
 	done
+
+# The clock-to-output of one sampled pin is made 20% slow in the SS model, and the report must put the model's
+# most pessimistic setup and most optimistic hold on that pin. The flat session of agreement_SS is reused, so that
+# run must be there.
+AGREEMENT_FAULT_PIN ?= merge_east_bx[2]
+
+fault_agreement_SS:
+	@test -f $(FLAT_DIR)/agreement_SS/flat/slack.txt || { echo "no flat session in $(FLAT_DIR)/agreement_SS"; exit 1; }
+	@rm -rf $(FLAT_DIR)/agreement_fault_SS
+	@mkdir -p $(FLAT_DIR)/agreement_fault_SS
+	awk -v pin='$(AGREEMENT_FAULT_PIN)' -v factor=1.2 -f tests/cases/tile_model_slow_arc.awk $(TILE_MODEL) \
+		> $(FLAT_DIR)/agreement_fault_SS/djt_tile_SS.lib
+	$(call model_session,agreement_fault_SS,$(FLAT_DIR)/agreement_fault_SS/djt_tile_SS.lib,agreement_SS)
+
+view-agreement-fault: fault_agreement_SS
+	@case "$$(tail -1 $(FLAT_DIR)/agreement_fault_SS/table.txt)" in \
+		*"setup -"*" ps (u_tile7/$(AGREEMENT_FAULT_PIN)) to "*", hold "*" to +"*" ps (u_tile7/$(AGREEMENT_FAULT_PIN))") ;; \
+		*) exit 1 ;; esac
+	@echo "the report shows the slowed arc of $(AGREEMENT_FAULT_PIN), as it must"
