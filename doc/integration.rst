@@ -195,11 +195,32 @@ SIZE in the top's abstract is the bounding rectangle. The kit's technology LEF h
 
 The constraint files source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which counts the port budgets from a register clock pin inside the level. They can be read only where that file is installed, together with the level's netlist. At the chip level the block is timed through its timing models.
 
+``make view-agreement`` shows how closely the tile's timing models follow flat timing. At SS and FF in ``func`` it times the assembled top twice, once with every tile by its model (the top's netlist and SPEF, the functional constraints and the flat session's reference pin for the port budgets) and once flat (``scripts/flat_setup.tcl``). It writes the worst setup and hold slack through 28 tile pins in both sessions and their difference to ``table.txt`` in ``build/flat/agreement_SS`` and ``agreement_FF``. The pins are seven outputs of tile 7 into the output registers, nine outputs of tile 3 into tile 4, among them the five timed ones with the longest wires from the output buffer to the pin, and twelve inputs of tiles 7 and 3 from their west neighbours on the track, jet load, merge and cone buses. A tile pin is no timing point in the flat session, so each pin is compared by the slack of the worst path through it. The report holds the differences to no bound, since none is specified, and fails only when a session stops or a pin has no path. In run r13 it gives, as the model's slack less the flat slack, where a positive figure makes the model optimistic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Sessions, flat and model
+   * - SS
+     - -3.47 to +19.84
+     - -10.48 to +7.93
+     - 293 s and 18 s
+   * - FF
+     - -0.98 to +11.94
+     - -7.62 to +3.95
+     - 297 s and 19 s
+
+The models are optimistic for setup and pessimistic for hold on the outputs with the longest wires, most on ``load_east_data[2]``, and on ``load_west_first`` (up to +12.65 and -9.23 ps at SS). They are optimistic for hold by up to 7.93 ps at SS and 3.95 ps at FF, most on ``load_west_data[159]``. The smallest flat hold slack of the sample, 27.42 ps at FF on tile 7's ``merge_east_data[154]``, is 1.52 ps below the model's. Flat timing therefore stays the reference between the levels.
+
 Estimates and limits
 --------------------
 
 - The track buffer ``fakeregfile_128x64`` has a typical Liberty view only, which every corner reads. Its delays are derated by 10% each way in place of 5%, and its paths are estimates. It has no layout in the kit, so the block's GDS holds no cells for it, and its abstract stands in for it in the design-rule and connectivity checks.
-- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. They are worth up to 11 ps on three inputs against flat timing of the assembled top, and about 4 ps on the others. Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r13).
+- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r13).
 - The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 45.7 ps, run r13), although flat timing meets hold on each of them.
 - The design-rule check of the top ran on a sample of 380 of the die's 1,900 windows, and the connectivity check traced the GDS's metal and vias to the cells' pins, because the kit has no device-level LVS deck. The kit has no antenna rules.
 - The power figure has no glitch power, since the activity comes from a simulation without cell delays.

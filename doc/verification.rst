@@ -188,7 +188,7 @@ Own checks
      - The tile's static drop from its own sign-off run plus the top's from its run, rail by rail, against 3% (1% in a tile and 2% in the top, from the specification, section Layers and power). Each rail's figure is read from sign-off's item for that rail and the worst must equal the run's recorded figure.
      - ``make ir-split-fault``: a top report with 2.6% on VDD (``tests/cases/ir_split_top.json``), which with the tile's 0.6% makes 3.2% and must fail on VDD alone.
 
-Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off views of both levels, one session for each mode and corner:
+Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off views of both levels, one session for each mode and corner, and the tile models' agreement with flat timing beside them:
 
 .. list-table::
    :header-rows: 1
@@ -203,5 +203,8 @@ Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off v
    * - ``make clock-skew``
      - The clock arrival at every register of the eight tiles and the top, against 100 ps of spread overall, and the worst launching and capturing pair with OCV between neighbouring tiles and between the feeders and tile 0, against 30 ps at FF (finding R10).
      - ``make clock-skew-fault``: tile 3's clock cells slowed by half (``tests/cases/flat_skewed.sdc``), which takes the pair of tiles 2 and 3 from 28.0 to 77.0 ps.
+   * - ``make view-agreement``
+     - A report with no bound: the worst setup and hold slack through 28 tile pins at SS and FF in ``func``, with every tile by its hand-off model and flat, and their difference (integration manual, section Views). It fails when a session stops, a driver lacks parasitics (in the flat session anywhere, in the model session on a sampled net) or a pin has no path.
+     - ``make view-agreement-fault``: the SS model with the clock-to-output of ``merge_east_bx[2]`` made 20% slow (``tests/cases/tile_model_slow_arc.awk``), against the flat session of ``make view-agreement``. The report puts its most pessimistic setup, -66.62 ps, and its most optimistic hold, +58.80 ps, on tile 7's ``merge_east_bx[2]``.
 
 The port budgets of the top are counted, as in sign-off, from the mean clock arrival at the top's own port registers: a session of the top alone, with the mode's constraints, finds that mean (``scripts/flat_reference.tcl``), and the flat session uses it. The mean over every register, the tiles' included, lies later and made the top's input registers read hold misses that sign-off does not see.

@@ -37,7 +37,7 @@ The RTL is frozen at commit cac4aa1, its last change (the output stage's own res
 
 - Clock skew between neighbouring tiles at FF with OCV is over its 30 ps target where the tiles' clock paths part at a quad or at the centre of the trunk (up to 45.7 ps mean, run r13). Flat timing meets hold on those crossings with 64.7 ps or more at FF (run r13). The trunk would need neighbouring taps that part lower down.
 - The east feed's padding search corrects its placement estimate by the lag that extraction showed in run r11 (27 ps at SS, 16 ps at FF). A change to the output stage or the trunk needs the lag measured again. The top's spread over all registers, 97.8 ps at SS, is within 2.2 ps of its target.
-- The tile's timing models are written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which stand for the top's tree and the neighbours' drivers and are worth up to 11 ps on three inputs against flat timing. Flat timing, which meets both checks on every crossing, is the reference between the levels. Runs r11 and r12 used models that counted each output's wire twice.
+- The tile's timing models are written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which stand for the top's tree and the neighbours' drivers. Against flat timing the models are optimistic by up to 19.8 ps for setup and 7.9 ps for hold on the tile pins that `make view-agreement` samples (run r13). Flat timing, which meets both checks on every crossing, is the reference between the levels. Runs r11 and r12 used models that counted each output's wire twice.
 - The finish stage's timing summary reads the extractor's parasitics once for both corners, so its hold figure is only indicative. The ECO stage extracts each corner from SPEF and is the reference before sign-off.
 - The bump array of 21.6 um with 16 um pads is the specification's assumption, not a package rule.
 
@@ -70,6 +70,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 | `make own-checks` | the project's own checks on the built levels, each with its fault demonstration |
 | `make scan-shift-tile`, `make scan-shift-top` | the scan shift flush of the routed tile and of the assembled top |
 | `make flat-timing`, `make clock-skew` | flat timing and clock skew of the assembled top at SS and FF |
+| `make view-agreement` | the slack through sampled tile pins with the tiles by their timing models against flat timing, at SS and FF |
 | `make tile-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make top-check-floorplan`, `make top-check-floorplan-fault` | the floorplan check of the top before placement, and its fault demonstration |
 | `make xcheck` | the four-state reset simulation in Icarus |
