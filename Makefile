@@ -245,10 +245,12 @@ ci:
 # Both levels from the RTL to their GDS, the sign-off command on each, the hand-off views and the project's own
 # checks. The top's run needs the tile's verdict, but its build does not, so with make -j2 the tile's sign-off
 # runs beside the top's build. Each passing run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release
-# holds both runs to the release bars.
+# holds both runs to the release bars and compares their figures with that record instead.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
+# A release compares its figures with runs/signoff.csv, so only other runs write them.
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
 .PHONY: signoff-tile signoff-top top-built own-checks-built
 
@@ -256,14 +258,14 @@ signoff: signoff-top own-checks-built
 	$(MAKE) $(OWN_CHECKS_SIGNOFF)
 
 signoff-tile: tile-eco
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 
 top-built: tile-eco
 	$(MAKE) top-eco
 	$(MAKE) handoff
 
 signoff-top: signoff-tile top-built
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 
 # The own checks of the built levels run beside the top's sign-off, on the cores it leaves, and those that read
 # the sign-off reports after it, one at a time. -k runs every check and still fails when one fails.
