@@ -147,6 +147,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 180,630 (die)
      - r13_top_views_clocks.rst
+   * - r14
+     - murex_djt
+     - clock tree to fill with clean quad nets; ECO stopped (DRT-1231); neighbour skew measured before the ECO, not adopted
+     - +10.5 (flow, after fill)
+     - 0
+     - -39.9 (flow, after fill)
+     - 0
+     - 0
+     - 180,630 (die)
+     - r14_trunk_balance.rst
 
 Other records:
 
