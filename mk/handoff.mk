@@ -64,6 +64,9 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@.tmp && mv $$@.tmp $$@
 
+# The stamps of the pattern rules would be removed as intermediate files after each run.
+.PRECIOUS: $(HANDOFF)/$(1)/stamps/spef_% $(HANDOFF)/$(1)/stamps/lib_%
+
 $(HANDOFF)/$(1)/stamps/lef $(HANDOFF)/$(1)/stamps/netlist: $(abspath $(2)) $$($(1)_HANDOFF_FLOW) FORCE
 	$$(call view_stamp)
 
