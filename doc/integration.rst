@@ -63,7 +63,7 @@ Power
 
 The supplies are ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``. Their pins are the M9 straps of the block's grid, 1.6 um wide at a pitch of 5.4 um per pair, running north to south. The grid was designed and signed off for bumps on a 21.6 um grid, with the first row 10.8 um above the south edge and the first column 21.6 um from the west edge, the two rails alternating along every row and between the rows, and 16 um pads each over three straps of its rail. 125 bumps of each rail land on the L, none over the notch. The chip's bump map must give at least this density over the upper part of the west arm, where the eight track buffers draw about 110 mA per rail in 86 x 74 um.
 
-The static IR-drop limit of the block is 3% of the supply, of which 2% belongs to the top's grid and 1% to each tile's. With those bumps as ideal sources the drop was 1.84% on ``VDD`` and 1.93% on ``VSS`` in the top (run r13), at the clock buffers of the upper track buffers, and 2.14% and 2.20% with a tile's own drop added. The package's own drop comes on top and is not part of these figures. The sign-off configuration lists the feed points under the pads (``signoff/murex_djt.bumps.toml``). Power at SS on the sustained workload is 229.2 mW for the block (run r13). The eight tiles take 147.8 mW of it, 18.48 mW each from the tile's own run, and the eight track buffers 68.9 mW, their Liberty figure with 2.5 mW added to each.
+The static IR-drop limit of the block is 3% of the supply, of which 2% belongs to the top's grid and 1% to each tile's. With those bumps as ideal sources the drop was 1.84% on ``VDD`` and 1.93% on ``VSS`` in the top (run r15), at the clock buffers of the upper track buffers, and 2.14% and 2.20% with a tile's own drop added. The package's own drop comes on top and is not part of these figures. The sign-off configuration lists the feed points under the pads (``signoff/murex_djt.bumps.toml``). Power at SS on the sustained workload is 229.2 mW for the block (run r15). The eight tiles take 147.8 mW of it, 18.48 mW each from the tile's own run, and the eight track buffers 68.9 mW, their Liberty figure with 2.5 mW added to each.
 
 Clocks
 ------
@@ -87,7 +87,28 @@ Clocks
      - 197.9, 147.6, 119.4 ps
      - 11.9, 11.0, 10.4 ps
 
-The port registers of ``clk`` are the track and jet input registers in the west arm and the output registers beside tile 7. The insertion is the mean of the early and late arrival at their clock pins, from the ``clk`` pin with the chip's driver (``BUFx4_ASAP7_75t_L``), taken from the sign-off run of the top (run r13). Every port register lies within the deviation given of the mean, against a limit of 5% of the period (44.7 ps). The chip balances its own registers against the mean insertion. ``clk`` and ``cfg_clk`` are asynchronous to each other, and nothing else crosses between them than the configuration handshake inside the block.
+The port registers of ``clk`` are the track and jet input registers in the west arm and the output registers beside tile 7. The insertion is the mean of the early and late arrival at their clock pins, from the ``clk`` pin with the chip's driver (``BUFx4_ASAP7_75t_L``), taken from the sign-off run of the top (run r15). By group, in flat timing of the assembled top (``make clock-skew``, run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers
+     - Count
+     - SS, mean and range (ps)
+     - FF, mean and range (ps)
+   * - track inputs (``trk_*``)
+     - 436
+     - 565.2, 558.6 to 579.0
+     - 380.5, 374.6 to 389.2
+   * - jet inputs (``jet_*``)
+     - 164
+     - 564.4, 557.4 to 574.0
+     - 380.6, 374.7 to 388.3
+   * - ranked jets (``rjet_*``)
+     - 312
+     - 556.5, 523.8 to 568.8
+     - 386.3, 362.9 to 397.6
+ Every port register lies within the deviation given of the mean, against a limit of 5% of the period (44.7 ps). The chip balances its own registers against the mean insertion. ``clk`` and ``cfg_clk`` are asynchronous to each other, and nothing else crosses between them than the configuration handshake inside the block.
 
 Port budgets
 ------------
@@ -163,7 +184,7 @@ Test uses full scan with the block's own chains, shifted at 10 ns with ``scan_en
      - 559
      - ``scan_in[4]``, ring, ``scan_out[4]``
 
-The chains are made of ``SDFHx1`` cells, whose only output is ``QN``, so a chain with an odd number of inverting stages returns its data inverted. Each tile's chains leave it through a lockup latch on the falling edge. The chain lengths come from the scan stitch of the top, and every chain was flushed on the routed netlists of both levels (``make scan-shift-top``, run r13).
+The chains are made of ``SDFHx1`` cells, whose only output is ``QN``, so a chain with an odd number of inverting stages returns its data inverted. Each tile's chains leave it through a lockup latch on the falling edge. The chain lengths come from the scan stitch of the top, and every chain was flushed on the routed netlists of both levels (``make scan-shift-top``, run r15).
 
 Views
 -----
@@ -220,8 +241,8 @@ Estimates and limits
 --------------------
 
 - The track buffer ``fakeregfile_128x64`` has a typical Liberty view only, which every corner reads. Its delays are derated by 10% each way in place of 5%, and its paths are estimates. It has no layout in the kit, so the block's GDS holds no cells for it, and its abstract stands in for it in the design-rule and connectivity checks.
-- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r13).
-- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 45.7 ps, run r13), although flat timing meets hold on each of them.
+- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r15).
+- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 45.7 ps, run r15), although flat timing meets hold on each of them.
 - The design-rule check of the top ran on a sample of 380 of the die's 1,900 windows, and the connectivity check traced the GDS's metal and vias to the cells' pins, because the kit has no device-level LVS deck. The kit has no antenna rules.
 - The power figure has no glitch power, since the activity comes from a simulation without cell delays.
 - The block's IR drop assumes ideal bumps as described under Power.

@@ -157,6 +157,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 180,630 (die)
      - r14_trunk_balance.rst
+   * - r15
+     - djt_tile, murex_djt
+     - release 1.0 from a clean checkout: both levels to ECO, SIGNOFF PASS under the release bars, own checks
+     - +4.8, +31.4 (sign-off)
+     - 0
+     - +2.6, +3.1 (sign-off)
+     - 0
+     - 0
+     - 10,735, 180,630 (die)
+     - r15_release.rst
 
 Other records:
 

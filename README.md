@@ -1,50 +1,62 @@
 # murex-djt
 
-murex-djt is a displaced-jet track-counting trigger engine for one phi sector of a Level-1 correlator, hardened in ASAP7 at 1.12 GHz. Every 28 cycles it takes the 224 tracks of a bunch crossing and 16 calorimeter jets, counts the prompt and displaced tracks inside each jet's cone, applies the displaced-jet cuts and sends out the four highest-pT passing jets. It has two levels: eight identical tiles `djt_tile` in a row, and the top `murex_djt` with the eight track buffers, the feeders, the control and the configuration ring, on an L-shaped outline.
+murex-djt is a displaced-jet track-counting trigger engine for one phi sector of a Level-1 correlator, hardened in ASAP7 at 1.12 GHz. Every 28 cycles it takes the 224 tracks of a bunch crossing and 16 calorimeter jets, counts the prompt and displaced tracks inside each jet's cone, applies the displaced-jet cuts and sends out the four highest-pT passing jets. It has two levels: eight identical tiles `djt_tile` in a row, and the top `murex_djt` with the eight track buffers, the feeders, the control and the configuration ring, on an L-shaped outline of 752.5 x 240.0 um.
 
-![murex_djt routed: the eight track buffers in the upper west arm, the tile row across the south arm, the clock strip above it and the output stage beside tile 7](doc/images/murex_djt_final.png)
+<img src="doc/images/murex_djt_final.png" width="640" alt="murex_djt routed: the eight track buffers in the upper west arm, the tile row across the south arm, the clock strip above it and the output stage beside tile 7">
 
-The routed top after its ECO (run r13): the eight track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row with 8 um channels (grey boxes), the clock strip above the tiles and the clock tree (orange), the output registers beside tile 7's east edge and the rest of the output stage in the south strip, and the blocked notch in the north-east corner (grey). Registers are red, clock gates yellow, buffers and inverters blue and other logic green; fill is left out. `doc/images/djt_tile_final.png` shows the routed tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail, from white at no drop to black at the level's limit. `make pictures` draws them from the databases and the sign-off runs.
+The routed top after its ECO (run r15, drawn by `make layout-pictures`): the track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row (grey boxes), the clock strip and clock tree (orange) above them, the output stage beside tile 7, and the blocked notch in the north-east corner. Registers are red, clock gates yellow, buffers blue and other logic green. `doc/images/djt_tile_final.png` shows the tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail. `make pictures` draws them.
 
-Both levels were rebuilt from an empty build folder in run r11, and the top again in runs r12 and r13. The tile is signed off: its run ends in SIGNOFF PASS (27 checks, run r11). The top of run r13, built on tile models that no longer count the output wires twice and with its output and lockup clocks balanced, is signed off too: its run ends in SIGNOFF PASS (30 checks, DRC in 46 minutes included). One own check still misses: the clock skew between neighbouring tiles at FF is over its 30 ps target on four of eight crossings (`signoff/pending`), although flat timing meets hold on every crossing. The records are in `runs/`. The tile's figures come from commit 7b902ec, the top's from the run r13 changes merged in commit 20aee29.
+## Status
+
+Release 1.0 is commit a5580c3. A clean checkout with an empty build folder was built with `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release` (run r15). That run built both levels, wrote their hand-off views and ran the own checks of the built levels, but signoff refused `--record` beside `--release`, so the two release sign-off runs (`signoff run --release`) and the IR split, which reads their reports, were run by hand in the same checkout and build folder. The Makefile has since been corrected. Both levels end in SIGNOFF PASS under the release bars, the tile with 28 checks and the top with 31, and every own check passes but the neighbour skew. The databases of run r15 equal those of runs r11 (tile) and r13 (top) byte for byte.
+
+Open: the clock skew between neighbouring tiles at FF with OCV, which `signoff/pending` lists. Four of eight crossings reach 37.7 to 45.7 ps mean against 30 ps, where the tiles' clock paths part at a quad buffer or at the centre of the trunk. Flat timing meets hold on every one of those crossings with 64.7 ps or more at FF. A trunk with balanced pairs (run r14) took 10 ps off the crossings at the quads but left them over 30 ps for the worst pair, because each side of a crossing carries the OCV of its unshared clock path. The records of every run are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 893 ps at SS and FF with 5% OCV, both modes | setup +4.8 ps (`func`, SS), hold +2.6 ps (`shift`, FF) in sign-off | r11 |
-| Clock, top | as the tile | setup +31.4 ps (`func`, SS), hold +3.1 ps (FF, both modes) in sign-off | r13 |
-| Throughput | one crossing every 28 cycles | 28 cycles between results | r11, testbench `workload` |
-| Latency | 64 cycles at most | 47 cycles | r11, testbench `workload` |
-| Tile size | about 24,000 cells (ceiling 48,000) | 45,144 cells synthesized at `J = 2` | r01, r11 |
-| Top size | about 12,000 cells | 12,763 cells synthesized, 14,784 placed with 518 tie cells | r13 |
-| Die area | tile 10,800 um2, top 183,000 um2 | tile 10,735 um2, top 180,633 um2 | r11, r13 |
-| Starting utilization | 54% per tile | 53.9% at floorplan, 56.4% placed | r11, `make tile-check` |
-| Channels | 10 um at most | 8.03 um between tiles, 8.02 um to tile 0 | r11, `make top-check` |
-| SLVT share | 35% of logic cells at most | tile 31.7%, top 18.9% after the ECO | r11, r13, `make vt-share-tile`, `make vt-share-top` |
-| Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs on each of the 7 abutments | r11, `make tile-check`, `make top-check` |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r11 |
-| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.84% and 1.93%, 2.14% and 2.20% together | r11, r13, `make ir-split` |
-| Clock skew | 100 ps overall, 30 ps between neighbours at FF with OCV | overall met: 97.8 ps at SS, 66.9 ps at FF; between neighbours missed: 21.0 to 45.7 ps mean at FF, four of eight crossings over 30 ps | r13, `make clock-skew` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r11 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | r02 |
-| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS (tile 27 checks, top 30), after `clocks` failed in r12 and `electrical` and `clocks` in r11 | r11, r13 |
-| Flat timing, tile to tile and top to tile | met at SS and FF in both modes | met: setup +31.4 ps (SS) and hold +3.1 ps (FF) overall, tile 7 to the output registers +108.9 ps and +23.8 ps | r13, `make flat-timing` |
-| Scan shift through every chain | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r11, r12, r13, `make scan-shift-top` |
-| Four-state reset | no unknown control output after reset | passes | r11, `make xcheck` |
+| Clock, tile | 893 ps at SS and FF with 5% OCV, both modes | setup +4.8 ps (`func`, SS), hold +2.6 ps (`shift`, FF) in sign-off | r15 |
+| Clock, top | as the tile | setup +31.4 ps (`func`, SS), hold +3.1 ps (FF, both modes) in sign-off | r15 |
+| Flat timing, tile to tile and top to tile | met at SS and FF in both modes | setup +31.4 ps (SS) and hold +3.1 ps (FF) overall, tile 7 to the output registers +108.9 ps and +23.8 ps | r15, `make flat-timing` |
+| Throughput | one crossing every 28 cycles | 28 cycles between results | r15, testbench `workload` |
+| Latency | 64 cycles at most | 47 cycles | r15, testbench `workload` |
+| Tile size | about 24,000 cells (ceiling 48,000) | 45,144 cells synthesized at `J = 2` | r01, r15 |
+| Top size | about 12,000 cells | 12,747 cells synthesized, 14,784 placed with 518 tie cells | r15 |
+| Die area | tile 10,800 um2, top 183,000 um2 | tile 10,735 um2, top 180,633 um2 | r15 |
+| Starting utilization | 54% per tile | 53.9% at floorplan, 56.4% placed | r15, `make tile-check` |
+| Channels | 10 um at most | 8.03 um between tiles, 8.02 um to tile 0 | r15, `make top-check` |
+| SLVT share | 35% of logic cells at most | tile 31.7%, top 18.9% after the ECO | r15, `make vt-share-tile`, `make vt-share-top` |
+| Pin pairing | every east pin at its west partner's offset | 876 of 876 pairs on each of the 7 abutments | r15, `make top-check` |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required, by sign-off's routing check at both levels | r15 |
+| Static IR drop | 1% in a tile, 2% in the top, 3% together | tile 0.30% (VDD) and 0.27% (VSS), top 1.84% and 1.93%, 2.14% and 2.20% together | r15, `make ir-split` |
+| Clock skew, overall | 100 ps over all registers | 97.8 ps at SS, 66.9 ps at FF | r15, `make clock-skew` |
+| Clock skew, neighbours | 30 ps at FF with OCV | missed: 21.0 to 45.7 ps mean, four of eight crossings over 30 ps | r15, `make clock-skew` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.7% | r15 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | r15 |
+| Scan shift | every chain of the assembled top | all 5 chains pass (7,959, 7,959, 7,959, 7,940 and 559 flops) | r15, `make scan-shift-top` |
+| Four-state reset | no unknown control output after reset | passes | r15, `make xcheck` |
+| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS under the release bars, tile 28 checks, top 31 | r15 |
 
-The RTL is frozen at commit cac4aa1, its last change (the output stage's own reset register, from the top's global route). Later RTL changes need a reason from a report, a review or a failing test.
+Every figure of the table comes from run r15 on commit a5580c3, except the tile sizes at other values of `J` (run r01). The RTL is frozen at commit cac4aa1. Later RTL changes need a reason from a report, a review or a failing test.
+
+## Estimates
+
+- Paths through the track buffers are estimates. The buffer `fakeregfile_128x64` has a typical Liberty view only, which every corner reads with 10% of derate each way, and no layout, so its abstract stands in for it in the design-rule and connectivity checks.
+- The top is signed off through the tile's timing models, which are written at fixed pin slews. Flat timing of the assembled top is the reference between the levels, and it meets setup and hold on every crossing.
+- The IR drop assumes ideal bumps on the specification's 21.6 um array with 16 um pads, which is an assumption of this design, not a package rule.
+- The power figure (229.2 mW at SS on the sustained workload) has no glitch power, since its activity comes from a simulation without cell delays.
+- The design-rule check of the top runs on a sample of the die's windows, and the kit has no device-level LVS deck and no antenna rules.
 
 ## Known limitations
 
-- Clock skew between neighbouring tiles at FF with OCV is over its 30 ps target where the tiles' clock paths part at a quad or at the centre of the trunk (up to 45.7 ps mean, run r13). Flat timing meets hold on those crossings with 64.7 ps or more at FF (run r13). The trunk would need neighbouring taps that part lower down.
 - The east feed's padding search corrects its placement estimate by the lag that extraction showed in run r11 (27 ps at SS, 16 ps at FF). A change to the output stage or the trunk needs the lag measured again. The top's spread over all registers, 97.8 ps at SS, is within 2.2 ps of its target.
-- The tile's timing models are written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which stand for the top's tree and the neighbours' drivers. Against flat timing the models are optimistic by up to 19.8 ps for setup and 7.9 ps for hold on the tile pins that `make view-agreement` samples (run r13). Flat timing, which meets both checks on every crossing, is the reference between the levels. Runs r11 and r12 used models that counted each output's wire twice.
+- The tile's timing models are written at fixed pin slews (63 and 35 ps at SS, 50 and 18 ps at FF, clock and data), which stand for the top's tree and the neighbours' drivers. Against flat timing the models are optimistic by up to 19.8 ps for setup and 7.9 ps for hold on the tile pins that `make view-agreement` samples (run r13). Flat timing, which meets both checks on every crossing, is the reference between the levels.
 - The finish stage's timing summary reads the extractor's parasitics once for both corners, so its hold figure is only indicative. The ECO stage extracts each corner from SPEF and is the reference before sign-off.
-- The bump array of 21.6 um with 16 um pads is the specification's assumption, not a package rule.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking and budgets.
 - `doc/interface.rst`: ports, words, ring registers, resets and collision outcomes, to verify from.
+- `doc/integration.rst`: outline, port places, supply, clocks, budgets, programming, scan and views, for the team that places the block.
 - `doc/verification.rst`: the reference model, the testbench runs and the project's own checks.
 - `doc/design_review.rst`: findings of the plan's review and what covers each.
 - `runs/index.rst`: the table of runs and a record of each run that decided something.
