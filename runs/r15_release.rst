@@ -99,4 +99,4 @@ Every own check on the built levels passed but the clock skew at FF, and each fa
 
 ``make clock-skew`` now also lists the port registers by group, for the integration manual: the track inputs at 565.2 ps (SS) and 380.5 ps (FF) on average, the jet inputs at 564.4 and 380.6 ps and the output registers at 556.5 and 386.3 ps.
 
-The make command exits with an error, from the tile's refused sign-off step and from the clock skew at FF. ``clock_skew`` stays on the pending list, and release 1.0 goes out with it open.
+The make command ended after 3 hours 56 minutes with exit status 2, from the tile's refused sign-off step and from the clock skew at FF. ``clock_skew`` stays on the pending list, and release 1.0 goes out with it open.
