@@ -130,8 +130,12 @@ Words
      - d0, signed
    * - ``[52:49]``
      - quality
-   * - ``[63:53]``
+   * - ``[53]``
+     - fake flag, from release 1.1
+   * - ``[63:54]``
      - reserved, ignored
+
+The upstream track finder sets the fake flag of every track that its fake-track classifier rejects. Release 1.1 reads the flag in the track selection (see Result of a crossing). Release 1.0 reserves bit 53 and ignores it, as it does bits 63 to 54.
 
 .. list-table:: Jet word (one jet of ``jet_data``)
    :header-rows: 1
@@ -202,7 +206,7 @@ Result of a crossing
 
 The following rules, in integer arithmetic, give each result. Let ``track_pt``, ``track_eta``, ``track_phi``, ``d0`` and ``quality`` be the fields of a track and ``jet_pt``, ``jet_eta`` and ``jet_phi`` those of a jet. The settings come from the configuration that was in the shadow registers at edge ``R`` (see Configuration ring).
 
-1. Track selection. A track is used if its lane valid bit is set and ``quality >= quality_min``.
+1. Track selection. A track is used if its lane valid bit is set and ``quality >= quality_min``, and, from release 1.1, its fake flag is clear.
 2. Classification. ``abs_eta = min(|track_eta|, 2047)``, ``bin = abs_eta / 256``, ``abs_d0 = min(|d0|, 2047)``. The track is prompt if ``abs_d0 <= prompt_d0[bin]``. It is displaced if it is not prompt and ``abs_d0 >= displaced_d0[bin]``. A track can be neither.
 3. Cone. A used track matches a jet if ``(track_eta - jet_eta)^2 + (track_phi - jet_phi)^2 <= cone_r2``, with both differences signed and exact. The jet's valid bit does not enter the match.
 4. Sums for each jet over all used, matching tracks of the crossing: ``n_prompt`` and ``n_displaced`` count prompt and displaced tracks. ``prompt_pt`` and ``displaced_pt`` sum their pT, each saturating at 65535. Counts cannot exceed 224.
@@ -467,7 +471,7 @@ Every bus enters on the west edge and leaves on the east edge at the same offset
    * - ``[36:26]``
      - phi
    * - ``[37]``
-     - valid (lane valid and quality cut)
+     - valid, the track is used (see Result of a crossing)
    * - ``[38]``
      - prompt
    * - ``[39]``

@@ -22,10 +22,10 @@ Units
      - Function
    * - ``djt_track_writer``
      - top
-     - Registers the eight lanes at the pins and writes each lane into its own buffer at one write pointer, modulo 128. Keeps a table of the last four crossings (tag, base address, state) and closes a crossing as bad on an early ``trk_first``.
+     - Registers the eight lanes at the pins and writes each lane into its own buffer at one write pointer, modulo 128. Keeps a table of the last four crossings (tag, base address, state) and closes a crossing as bad on an early ``trk_first``. From release 1.1 it writes a track whose fake flag is set as not valid, so that no feeder uses it.
    * - ``djt_track_ram``
      - top, 8
-     - Wrapper of the two-port 128 x 64 register file ``fakeregfile_128x64``. Bit 63 of the stored word holds the lane's valid bit, since bits 63 to 53 of the track word are reserved.
+     - Wrapper of the two-port 128 x 64 register file ``fakeregfile_128x64``. Bit 63 of the stored word holds the lane's valid bit, since bits 63 to 53 of the track word are not stored. Bits 63 to 54 are reserved, and so is bit 53 in release 1.0.
    * - ``djt_jet_input``
      - top
      - Registers jet beats at the pins, checks the burst's tag and spacing, and forwards accepted bursts to the tile row on the jet load bus.

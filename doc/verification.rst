@@ -38,12 +38,16 @@ The manual bounds the handshake but does not fix its edges, so the model places 
    * - Core or ring reset, stopped ``clk``
      - Never inside the window, except a core reset that was already asserted at edge ``k`` and a ring reset from edge ``k + 1``. The core has copied the holding register well before ``k + 1``, so such a ring reset only withdraws the request, and no update follows it for 12 edges. After such a ring reset ``clk`` may also stop inside the window when the holding register equals the shadow registers, because the copy then cannot show. No update follows within 8 ``cfg_clk`` periods of the restart.
 
-The model checks itself on hand-computed cases with ``python3 model/test_djt_model.py``.
+The release is a setting of the model. ``jet_sums``, ``crossing_result``, ``Core`` and ``Block`` take ``release``, which is ``"1.0"`` unless given. Under ``"1.1"`` a track whose fake flag is set is not used, and under ``"1.0"`` bit 53 of the track word is ignored with the other reserved bits (interface manual, section Words).
+
+The model checks itself on hand-computed cases with ``python3 model/test_djt_model.py``. Those of the fake flag cover a fake track inside a cone, the same track with its flag clear, bits 54 to 63 under both releases and bit 53 under release 1.0, at the level of a jet's sums, a ranked word and the core's port model.
 
 Cases
 -----
 
 ``python3 model/gen_cases.py`` reads ``DJT_JETS_PER_TILE`` from ``rtl/djt_params.vh`` and writes six files for each run into ``tests/cases``. Seeds are fixed, so the files change only when the generator or ``J`` changes. The cases must be generated again after any change of ``J``, and the testbench fails a run whose files were made for another ``J`` or another ``clk`` period.
+
+``python3 model/gen_cases.py --release 1.1`` writes the cases of release 1.1 into ``tests/cases/release_1_1``. They are the ten runs of release 1.0 with the same stimulus and the results of release 1.1, and the run ``fake``. The stimulus of the ten is built under the rules of release 1.0, and only their expected outputs follow the release. The first line of each file names the command that wrote it. ``DJT_CASES_DIR`` names another folder in place of ``tests/cases``, and CI writes the cases of both releases there and compares them with the committed files byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -64,25 +68,25 @@ Cases
    * - ``RUN.res.hex``
      - Result: ``rjet_data`` at ``[307:0]``, ``rjet_bx`` at ``[310:308]``, edge at ``[343:312]``. ``[311]`` marks a crossing read inside an update window. Its ``rjet_data`` is then that of the earlier settings, and the next line holds the result under the later settings for the same edge.
 
-Outside crossings and bursts the track and jet ports carry random words, tags and valid bits, and the reserved bits of every track word are random.
+Outside crossings and bursts the track and jet ports carry random words, tags and valid bits. Bits 63 to 53 of the track words are random in most crossings as well, so under release 1.1 about half of the tracks of the ten runs of release 1.0 are fake.
 
-A read start inside an update window is refused in every run but ``handover``. There the generator computes the result of each crossing read inside the window under both settings, checks that the model's result is one of them, and writes both.
+A read start inside an update window is refused in every run but ``handover`` and ``fake``. There the generator computes the result of each crossing read inside the window under both settings, checks that the model's result is one of them, and writes both. If both settings give the same result under the release, that result is written alone and unmarked, and a witness result written that way is given as none.
 
 Testbench
 ---------
 
-The testbench runs once for each ``+test=RUN`` and takes the ``clk`` period from ``+period_ns``. ``cfg_clk`` has a 10 ns period with its first rising edge at 3.217 ns, so its edges never meet those of ``clk``. Inputs change at the falling edge before the rising edge that samples them, and outputs are compared at the falling edge after the rising edge that drives them. Both resets fall just after time zero, so the synchronisers see an asserting edge. Outputs are compared from ``clk`` edge 3 and ``cfg_out`` from ``cfg_clk`` edge 2.
+The testbench runs once for each ``+test=RUN`` and takes the ``clk`` period from ``+period_ns``. For release 1.1 the patch ``eco/fake_flag_tb.patch`` makes it read the cases from ``tests/cases/release_1_1``, and the sign-off configuration of release 1.1 adds the run ``fake`` to the ten of release 1.0. ``cfg_clk`` has a 10 ns period with its first rising edge at 3.217 ns, so its edges never meet those of ``clk``. Inputs change at the falling edge before the rising edge that samples them, and outputs are compared at the falling edge after the rising edge that drives them. Both resets fall just after time zero, so the synchronisers see an asserting edge. Outputs are compared from ``clk`` edge 3 and ``cfg_out`` from ``cfg_clk`` edge 2.
 
 A result marked as read inside an update window may match either setting. Once one such result has the later settings, every following marked result must have them as well, so a crossing never mixes the two and the settings never go back. A crossing whose result has the later settings was read after the copy, so a counter step after its read start must be missing from the status snapshot. The run parameters name one such result as the witness, and the ``cfg_out`` checks that depend on it are made only if it has the later settings. Otherwise the run prints how many checks it left out.
 
 When nothing is in flight in the core and no handshake is open, some runs stop ``clk`` while the ring shifts a whole configuration, which keeps them short. The ``ring_reset`` run also stops it inside a handshake that a ring reset has withdrawn. A watchdog ends any run 2 us after its last scheduled edge. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, after at most 20 mismatch reports with edge, expected and seen values.
 
-The workload run prints two figures. ``crossing_interval_cycles`` is the mean number of cycles between consecutive results, and the run fails if any burst gives no result. ``latency_cycles`` is the largest number of cycles from a read start, taken as ``jet_first`` edge plus ``2J + 2``, to its result, and the run fails above 64.
+The runs ``workload`` and, in release 1.1, ``fake`` set the figures flag and print two figures. ``crossing_interval_cycles`` is the mean number of cycles between consecutive results, and the run fails if any burst gives no result. ``latency_cycles`` is the largest number of cycles from a read start, taken as ``jet_first`` edge plus ``2J + 2``, to its result, and the run fails above 64.
 
 Runs
 ----
 
-Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Collision cases are those of the interface manual, section Colliding requests.
+Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Collision cases are those of the interface manual, section Colliding requests. The ``fake`` run belongs to release 1.1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +136,15 @@ Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Coll
      - Seven back-to-back crossings under the defaults, with one update to other thresholds and cuts accepted between the second and third read starts, so that four reads fall inside its window. Each crossing gives a third result if its tracks are classified under one setting and its jets cut under the other. A burst dropped one edge after the third read start, then the held status read out through a second update after the last result.
      - The first two crossings with the defaults, the last one with the new settings, each crossing in the window under one setting and never back. The held status without the drop, judged when the third crossing has the new settings.
      - Configuration never splits a crossing, snapshot taken with the copy
+   * - ``fake``
+     - 32 back-to-back crossings, each burst at its crossing's first beat, after the later settings of ``handover`` have been loaded into the ring while ``clk`` is stopped. The first eight, under the defaults, have four valid jets far apart that all pass. Each lane of beats 0 and 27 holds the eight kinds of track in turn. They are fake tracks inside a valid jet's cone at or above ``quality_min``, below it, and with the lane valid bit clear, fake tracks outside every cone at or above and below ``quality_min``, and clean tracks inside a cone at or above ``quality_min``, below it, and with the lane valid bit clear. The middle beats mix the same kinds, with three clean displaced tracks for each jet. Then 24 crossings as in ``workload``, with about half of the tracks fake and one update accepted among their reads. The two crossings read just before its window and the four read inside it each give a third result if their tracks are classified under one setting and their jets cut under the other.
+     - Every result word, 28 cycles between results, latency 47, each crossing in the window under one setting and never back. The generator checks that on beat 0 and on beat 27 every lane holds a fake track and a clean track whose flag alone changes a result, and that each of the first eight results differs between the releases.
+     - Fake flag in every lane and on the first and last beat, throughput of release 1.1, configuration never splits a crossing
 
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. The tile's modules are tested where they stand in the top, with the mutant in all eight tiles. The runs record r02 lists the survivors of each draw with the reason each one survives.
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. The tile's modules are tested where they stand in the top, with the mutant in all eight tiles. The runs record r02 lists the survivors of each draw with the reason each one survives, and record r20 those of release 1.1, whose check runs on the patched RTL with the cases of ``tests/cases/release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +158,13 @@ The sign-off mutation check draws 30 mutants over all modules and 20 in control 
    * - ``djt_tile``
      - 29 of 30
      - 18 of 20
+   * - ``murex_djt``, release 1.1
+     - 29 of 30
+     - 19 of 20
 
 The slot 1 jets of the ``minor`` run catch a stuck bit of a tile's running prompt sum and of its displaced product. The ``handover`` run catches a tile's closing cuts loaded on every beat but the last, the sequencer's settings enable stuck at 1 and the shadow copy repeated while the request is high. The five survivors left change no output of the assembled block. They are a strobe of the tile's merge that equals its chain input in the row, a tile's result load enable at both levels, which only reloads an unchanged closing buffer, the close marker's reset, which the core reset's 32-cycle hold makes redundant, and a feeder's reset value that no tile reads.
+
+In release 1.1 the crossing of ``handover`` that is in flight at the copy, read just before the update window, gives no third result, because some of its tracks are fake. The ``fake`` run catches the sequencer's settings enable stuck at 1 instead. The two survivors of release 1.1 are the result load enable and the feeder's reset value of release 1.0.
 
 Own checks
 ----------

@@ -207,6 +207,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 10,735, 180,630 (die)
      - r19_eco_signoff.rst
+   * - r20
+     - murex_djt, release 1.1
+     - bench, coverage and mutation check of the patched RTL on the fake flag's cases, all 11 runs passing, 29 of 30 and 19 of 20 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20_fake_flag_tests.rst
 
 Other records:
 

@@ -21,15 +21,21 @@ step() {
     fi
 }
 
+# only the .hex files are generated, the other test inputs there are written by hand
+same_cases() {
+    local fresh=$1 committed=$2
+    diff -q <(cd "$fresh" && ls *.hex) <(cd "$committed" && ls *.hex) || return 1
+    for file in "$fresh"/*.hex; do
+        cmp -s "$file" "$committed/$(basename "$file")" || { echo "differs: $committed/$(basename "$file")"; return 1; }
+    done
+}
+
 cases_current() {
     local fresh=$out/cases
     mkdir -p "$fresh"
     DJT_CASES_DIR=$fresh python3 model/gen_cases.py || return 1
-    # the generated cases are the .hex files; the other test inputs there are written by hand
-    diff -q <(cd "$fresh" && ls) <(cd tests/cases && ls *.hex) || return 1
-    for file in "$fresh"/*; do
-        cmp -s "$file" "tests/cases/$(basename "$file")" || { echo "differs: $(basename "$file")"; return 1; }
-    done
+    DJT_CASES_DIR=$fresh python3 model/gen_cases.py --release 1.1 || return 1
+    same_cases "$fresh" tests/cases && same_cases "$fresh/release_1_1" tests/cases/release_1_1
 }
 
 tile_flow() {
@@ -41,6 +47,13 @@ tile_flow() {
 top_flow() {
     make top-synth THREADS="$THREADS" BUILD="$BUILD" \
         && signoff run signoff/murex_djt.toml --early "$BUILD/murex_djt/synth.v" --out "$out/murex_djt.early"
+}
+
+# release 1.1: the patched RTL's synthesis and the early check of its configuration
+eco_flow() {
+    make eco-synth THREADS="$THREADS" BUILD="$BUILD" \
+        && signoff run signoff/murex_djt_fake_flag.toml --early "$BUILD/murex_djt_fake_flag/synth.v" \
+            --out "$out/murex_djt_fake_flag.early"
 }
 
 # The top's floorplan and grid stand on views of the placed tile, since CI routes no tile.
@@ -55,18 +68,24 @@ tile_function=$!
 signoff run signoff/murex_djt.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/murex_djt.function" \
     > "$out/murex_djt.function.log" 2>&1 &
 top_function=$!
+make eco-sources BUILD="$BUILD" > "$out/eco_sources.log" 2>&1 \
+    && signoff run signoff/murex_djt_fake_flag.toml --only lock,design,bench,coverage,mutants -j 3 \
+        --out "$out/murex_djt_fake_flag.function" > "$out/murex_djt_fake_flag.function.log" 2>&1 &
+eco_function=$!
 
 step model python3 model/test_djt_model.py
 step cases cases_current
 step xcheck make xcheck BUILD="$BUILD"
 step tile_flow tile_flow
 step top_flow top_flow
+step eco_flow eco_flow
 step top_floorplan top_stage top-check-floorplan
 step top_floorplan_fault top_stage top-check-floorplan-fault
 step top_pdn top_stage top-pdn
 
 step djt_tile_function wait $tile_function
 step murex_djt_function wait $top_function
+step murex_djt_fake_flag_function wait $eco_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

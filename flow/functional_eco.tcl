@@ -1,0 +1,407 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/fill_stream.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+set start_db $::env(ECO_START_DB)
+set prefix $::env(ECO_PREFIX)
+set eco_hold_margin 15
+set eco_setup_margin 5
+
+read_libraries
+read_db $start_db
+setup_session
+set block [ord::get_db_block]
+file mkdir $run/eco
+
+# cones to carry
+set handle [open $run/eco/instances.txt w]
+foreach inst [$block getInsts] {
+    puts $handle [$inst getName]
+}
+close $handle
+exec python3 $::env(FLOW_DIR)/eco_cones.py --netlist $::env(ECO_JSON) --design $design \
+    --instances $run/eco/instances.txt --prefix $prefix --out $run/eco/edits.txt >@ stdout
+set handle [open $run/eco/edits.txt]
+set edits [split [string trim [read $handle]] \n]
+close $handle
+
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+proc edit_net {reference} {
+    set block [ord::get_db_block]
+    switch [lindex $reference 0] {
+        new {
+            set name [lindex $reference 1]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        pin {
+            lassign $reference kind inst_name pin
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "no instance $inst_name"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "${inst_name}_[string tolower $pin]"]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            return [port_net $block [lindex $reference 1]]
+        }
+        default {
+            error "reference $reference is not carried"
+        }
+    }
+}
+
+# A new register's name takes the escapes of the database's own register names.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# new registers and cells
+# A new register is the scan twin of its flop, clocked from the leaf net of its neighbour and joined to the
+# chain right after it.
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set new_cells {}
+set new_registers {}
+foreach line $edits {
+    switch [lindex $line 0] {
+        register {
+            lassign $line kind name master neighbour_name
+            if {$master ni $plain_flops} {
+                error "new register $name is a $master, which has no scan twin here"
+            }
+            set inst [odb::dbInst_create $block $scan_master [database_name $name]]
+            lappend new_registers [list $name $inst [$block findInst $neighbour_name]]
+            dict set new_cells $name $inst
+        }
+        cell {
+            lassign $line kind name master
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            dict set new_cells $name $inst
+        }
+    }
+}
+
+set endpoints {}
+foreach line $edits {
+    switch [lindex $line 0] {
+        connect {
+            lassign $line kind name pin
+            set inst [dict get $new_cells $name]
+            if {$inst in [lmap entry $new_registers {lindex $entry 1}] && $pin eq "CLK"} {
+                continue
+            }
+            [$inst findITerm $pin] connect [edit_net [lrange $line 3 end]]
+        }
+        reconnect {
+            lassign $line kind name pin
+            set iterm [[$block findInst $name] findITerm $pin]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [edit_net [lrange $line 3 end]]
+            lappend endpoints $name/$pin
+            if {$old ne "NULL"} {
+                remove_dangling $old
+            }
+        }
+    }
+}
+set removed [lmap name [dict keys $placed] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+foreach name $removed {
+    if {[string match $scan_flop_pattern [lindex [dict get $placed $name] 0]]} {
+        error "the rewiring left register $name without loads"
+    }
+}
+puts "cells removed: [llength $removed] ([join $removed {, }])"
+
+# next scan input on a chain: the SI pin or lockup latch that a net reaches through buffers and hold cells
+proc chain_next {net {skip ""}} {
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier]} {
+        set current [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || $load eq $skip} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ([string match scan_lockup_* [$load getName]] && $pin eq "D")} {
+                return $iterm
+            }
+            if {[regexp {^(BUFx|HB)} [[$load getMaster] getName]]} {
+                foreach term [$load getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                        lappend frontier [$term getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# clock, scan enable and chain of the new registers
+set chain_report {}
+foreach entry $new_registers {
+    lassign $entry name inst neighbour
+    foreach pin {CLK SE} {
+        [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    }
+    set successor [chain_next [[$neighbour findITerm QN] getNet] $inst]
+    if {$successor eq ""} {
+        error "no chain successor found after [$neighbour getName]"
+    }
+    set link [$successor getNet]
+    $successor disconnect
+    [$inst findITerm SI] connect $link
+    $successor connect [[$inst findITerm QN] getNet]
+    lappend endpoints [$inst getName]/D [$inst getName]/SI \
+        [[$successor getInst] getName]/[[$successor getMTerm] getName]
+    puts "chain: [$neighbour getName] -> [$inst getName] -> [[$successor getInst] getName]"
+}
+
+# new flops take their port through a buffer, as every other input does
+set buffer_master [[ord::get_db] findMaster [lindex $port_buffer 0]]
+foreach entry $new_registers {
+    set inst [lindex $entry 1]
+    set pin [$inst findITerm D]
+    set net [$pin getNet]
+    foreach bterm [$net getBTerms] {
+        set tag [string map {[ {} ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $buffer_master ${tag}_buffer]
+        set buffered [odb::dbNet_create $block ${tag}_port]
+        $pin disconnect
+        $pin connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        dict set new_cells ${tag}_buffer $buffer
+    }
+}
+
+# places
+# Each new cell starts at the centre of the placed cells that it joins, and the legaliser then finds it a site
+# with every other cell held.
+set pending [dict values $new_cells]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" && $inst ni $pending} {
+        lappend pending $inst
+    }
+}
+for {set round 0} {$round < 4 && [llength $pending]} {incr round} {
+    set left {}
+    foreach inst $pending {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+                    set box [$other getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        if {![llength $xs]} {
+            lappend left $inst
+            continue
+        }
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setPlacementStatus PLACED
+    }
+    set pending $left
+}
+if {[llength $pending]} {
+    error "cells without a place: [lmap inst $pending {$inst getName}]"
+}
+
+proc hold_placement {placed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $placed $name] 0] eq [$inst getMaster]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc release_placement {placed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+hold_placement $placed
+detailed_placement
+release_placement $placed
+
+# hold of the new paths
+# Only the pins that the ECO rewired are mended, each with delay cells in front of it, so that no path of the
+# start changes. The margin covers the difference between the placement estimate and the extracted wires.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc [lindex $sdc_files 0]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $case_ports]
+set hold_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28}
+set inserted 0
+foreach name $endpoints {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    set setup_slack [get_property $pin slack_max]
+    puts [format "new path to %s: hold %.1f ps, setup %.1f ps" $name $slack $setup_slack]
+    set deficit [expr {$eco_hold_margin - $slack}]
+    set cells {}
+    while {$deficit > 0} {
+        foreach {cell delay} $hold_cells {
+            if {$delay >= $deficit} {
+                break
+            }
+        }
+        lappend cells $cell
+        set deficit [expr {$deficit - $delay}]
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set tag ${prefix}_[string map {[ _ ] {} / _ . _ $ {} \\ {}} $name]
+    set count 0
+    foreach cell $cells {
+        if {$setup_slack - 2 * [dict get $hold_cells $cell] < $eco_setup_margin} {
+            puts "left: $name, setup slack $setup_slack ps"
+            break
+        }
+        incr count
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -location $location -buffer_name ${tag}_delay$count -net_name ${tag}_delayed$count
+        set setup_slack [expr {$setup_slack - 2 * [dict get $hold_cells $cell]}]
+        incr inserted
+    }
+}
+set_case_analysis 0 [get_ports $case_ports]
+puts "delay cells inserted: $inserted"
+
+hold_placement $placed
+detailed_placement
+release_placement $placed
+check_placement -verbose
+
+# size of the change
+set added {}
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        lappend added $name
+    } elseif {[lindex [dict get $placed $name] 0] ne [$inst getMaster]} {
+        lappend resized $name
+    } elseif {[lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+
+# wires of every net on a new, moved or resized cell are routed again
+set rerouted {}
+foreach name [concat $added $moved $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_connect
+write_db $run/eco/before_route.odb
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+
+fill_routed
+write_stage eco
+write_verilog $run/eco.v
+write_def $run/eco.def
+stream_stage eco
+
+# chains after the ECO
+proc chain_walk {block start} {
+    if {[string first / $start] >= 0} {
+        set net [[$block findITerm $start] getNet]
+    } else {
+        set net [[$block findBTerm $start] getNet]
+    }
+    set flops 0
+    while {1} {
+        set next [chain_next $net]
+        if {$next eq ""} {
+            error "chain from $start breaks after $flops flops"
+        }
+        if {[[$next getMTerm] getName] ne "SI"} {
+            return $flops
+        }
+        incr flops
+        set net [[[$next getInst] findITerm QN] getNet]
+    }
+}
+
+set start_report [open $::env(ECO_START_CHAINS)]
+set handle [open $reports/scan_chains.txt w]
+foreach line [split [string trim [read $start_report]] \n] {
+    lassign $line start finish
+    puts $handle [format "%-12s %-12s %5d flops" $start $finish [chain_walk $block $start]]
+}
+close $handle
+close $start_report
+
+# reports
+extract_routed $run/eco/after.spef
+read_sdc [lindex $sdc_files 0]
+set_propagated_clock [all_clocks]
+report_stage_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+set handle [open $reports/eco_summary.txt w]
+puts $handle [format "registers_added %d" [llength $new_registers]]
+puts $handle [format "cells_added    %d" [llength $added]]
+puts $handle [format "cells_removed  %d" [llength $removed]]
+puts $handle [format "cells_resized  %d" [llength $resized]]
+puts $handle [format "cells_moved    %d" [llength $moved]]
+puts $handle [format "nets_rerouted  %d" [dict size $rerouted]]
+puts $handle [format "drc            %d" $drc_count]
+close $handle

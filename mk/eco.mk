@@ -1,0 +1,126 @@
+BUILD ?= build
+
+# release 1.1: the fake flag of the track word, as an ECO on release 1.0's routed top
+# The frozen sources stay as they are. The ECO's patches are applied to a copy, which its synthesis, testbench and
+# sign-off read.
+ECO := fake_flag
+ECO_SOURCES := $(BUILD)/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+
+.PHONY: eco-sources
+
+$(ECO_SOURCES)/stamps/sources: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES),)
+
+$(ECO_SOURCES)/sources.done: $(ECO_SOURCES)/stamps/sources
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/sources.done
+
+# four-state reset simulation of the patched RTL
+XCHECK_ECO := $(BUILD)/xcheck_$(ECO)
+
+.PHONY: xcheck-fake-flag
+
+xcheck-fake-flag: $(ECO_SOURCES)/sources.done
+	@mkdir -p $(XCHECK_ECO)
+	iverilog -g2012 -I$(ECO_SOURCES)/rtl -o $(XCHECK_ECO)/sim -s reset_x_tb $(ECO_SOURCES)/tb/reset_x_tb.v \
+		$(ECO_SOURCES)/rtl/*.v $(ECO_SOURCES)/tb/fakeregfile_128x64.v
+	vvp -n $(XCHECK_ECO)/sim | tee $(XCHECK_ECO)/run.log
+	@grep -q "^XCHECK PASS" $(XCHECK_ECO)/run.log
+
+# synthesis of the patched RTL
+# Release 1.0's synthesis script reads the copy. The netlist is what equiv compares the ECO with, and its JSON
+# form gives the cone search its cells' pin directions.
+ECO_RUN := $(BUILD)/murex_djt_$(ECO)
+ECO_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(ECO_RUN)) RTL_DIR=$(ECO_SOURCES)/rtl DEFINES="" \
+	VIEWS_DIR=$(abspath $(VIEWS)) TILE_GDS=$(abspath $(TILE_RUN)/eco.gds)
+
+$(ECO_RUN)/stamps/synth: $(ECO_SOURCES)/sources.done FORCE
+	$(call stamp,$(sort $(wildcard $(ECO_SOURCES)/rtl/*)) flow/synth.tcl flow/abc.script flow/eco_json.tcl \
+		$($(TOP)_SETTINGS),)
+
+$(ECO_RUN)/synth.v: $(ECO_RUN)/stamps/synth | $(KIT_COPIES)
+	$(call run_stage,$(ECO_RUN),synth,env $(ECO_ENV) $(YOSYS) -c flow/synth.tcl)
+	$(call run_stage,$(ECO_RUN),netlist_json,env $(ECO_ENV) ECO_NETLIST=$(abspath $@) \
+		ECO_JSON=$(abspath $(ECO_RUN))/synth.json $(YOSYS) -q -c flow/eco_json.tcl)
+
+# the ECO on release 1.0's routed top
+$(ECO_RUN)/stamps/eco: $(ECO_RUN)/synth.v $(TOP_RUN)/eco.odb FORCE
+	$(call stamp,$(ECO_RUN)/synth.json $(TOP_RUN)/eco.odb $(TOP_RUN)/reports/scan_chains.txt \
+		flow/functional_eco.tcl flow/eco_cones.py flow/scan.tcl flow/extract.tcl flow/fill_stream.tcl \
+		flow/$(TOP)/finish.tcl $($(TOP)_FLOW),)
+
+$(ECO_RUN)/eco.odb: $(ECO_RUN)/stamps/eco | $(KIT_COPIES)
+	$(call run_stage,$(ECO_RUN),eco,env $(ECO_ENV) ECO_START_DB=$(abspath $(TOP_RUN)/eco.odb) \
+		ECO_START_CHAINS=$(abspath $(TOP_RUN)/reports/scan_chains.txt) ECO_JSON=$(abspath $(ECO_RUN))/synth.json \
+		ECO_PREFIX=eco_$(ECO) $(OPENROAD) flow/functional_eco.tcl)
+
+.PHONY: eco-synth eco-route
+eco-synth: $(ECO_RUN)/synth.v
+	@cat $(ECO_RUN)/reports/synth_summary.txt
+
+eco-route: $(ECO_RUN)/eco.odb
+	@cat $(ECO_RUN)/reports/eco_summary.txt
+
+# views of the ECO's top for the own checks
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO)/$(TOP)
+ECO_HANDOFF_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(ECO_HANDOFF))/work HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) \
+	HANDOFF_DB=$(abspath $(ECO_RUN)/eco.odb) VIEWS_DIR=$(abspath $(HANDOFF)/djt_tile)
+ECO_VIEWS := $(ECO_HANDOFF)/$(TOP).v $(foreach corner,SS FF,$(ECO_HANDOFF)/$(TOP)_$(corner).spef)
+
+$(ECO_HANDOFF)/stamps/views: $(ECO_RUN)/eco.odb FORCE
+	$(call stamp,$(ECO_RUN)/eco.odb flow/handoff.tcl flow/extract.tcl flow/common.tcl $($(TOP)_SETTINGS),)
+
+$(ECO_HANDOFF)/$(TOP).v: $(ECO_HANDOFF)/stamps/views
+	$(call run_stage,$(ECO_HANDOFF)/work,netlist,env $(ECO_HANDOFF_ENV) VIEW=netlist $(OPENROAD) flow/handoff.tcl)
+
+$(ECO_HANDOFF)/$(TOP)_%.spef: $(ECO_HANDOFF)/stamps/views | $(KIT_COPIES)
+	$(call run_stage,$(ECO_HANDOFF)/work,spef_$*,env $(ECO_HANDOFF_ENV) VIEW=spef_$* $(OPENROAD) flow/handoff.tcl)
+
+# own checks of the ECO's top
+# The release's checks run again on the ECO's database and views, each into a folder of its own.
+ECO_FLAT := FLAT_DIR=$(BUILD)/flat_$(ECO) TOP_NETLIST=$(ECO_HANDOFF)/$(TOP).v TOP_DB=$(ECO_RUN)/eco.odb \
+	TOP_SPEF='$(ECO_HANDOFF)/$(TOP)_$$(CORNER).spef'
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_$(ECO)
+OWN_CHECKS_ECO_LAYOUT := xcheck-fake-flag scan-shift-fake-flag vt-share-fake-flag flat-timing-fake-flag \
+	clock-skew-fake-flag
+
+.PHONY: eco-views flat-timing-fake-flag clock-skew-fake-flag scan-shift-fake-flag vt-share-fake-flag \
+	ir-split-fake-flag signoff-fake-flag own-checks-fake-flag own-checks-fake-flag-signoff
+
+eco-views: $(ECO_VIEWS)
+
+flat-timing-fake-flag: $(ECO_VIEWS)
+	$(MAKE) flat-timing $(ECO_FLAT)
+
+clock-skew-fake-flag: $(ECO_VIEWS)
+	$(MAKE) clock-skew $(ECO_FLAT)
+
+scan-shift-fake-flag:
+	python3 scripts/scan_shift.py --build $(BUILD) --threads $(firstword $(filter 1 2 3 4,$(THREADS)) 4) \
+		--kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --level top --top $(ECO_RUN)/eco.v \
+		--top-chains $(ECO_RUN)/reports/scan_chains.txt --work $(BUILD)/scan_shift/top_$(ECO)
+
+vt-share-fake-flag:
+	openroad -python -no_splash -exit scripts/vt_share.py --odb $(ECO_RUN)/eco.odb
+
+ir-split-fake-flag:
+	python3 scripts/ir_split.py --tile $(BUILD)/signoff/djt_tile/report.json --top $(ECO_SIGNOFF_OUT)/report.json
+
+# sign-off of release 1.1
+# The ECO's run needs the tile's verdict and its own database, not the release top's verdict, so with make -j2
+# it runs beside that.
+signoff-fake-flag: signoff-tile $(ECO_RUN)/eco.odb
+	signoff run signoff/$(TOP)_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+
+own-checks-fake-flag: $(ECO_VIEWS)
+	$(MAKE) -j1 -k $(OWN_CHECKS_ECO_LAYOUT) THREADS=$(SIGNOFF_CORES)
+
+own-checks-fake-flag-signoff: signoff-fake-flag
+	$(MAKE) -k ir-split-fake-flag
+
+signoff: signoff-fake-flag own-checks-fake-flag own-checks-fake-flag-signoff
