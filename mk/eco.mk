@@ -66,38 +66,35 @@ eco-synth: $(ECO_RUN)/synth.v
 eco-route: $(ECO_RUN)/eco.odb
 	@cat $(ECO_RUN)/reports/eco_summary.txt
 
-# views of the ECO's top for the own checks
-ECO_HANDOFF := $(BUILD)/handoff_$(ECO)/$(TOP)
-ECO_HANDOFF_ENV = LEVEL=$(TOP) RUN_DIR=$(abspath $(ECO_HANDOFF))/work HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) \
-	HANDOFF_DB=$(abspath $(ECO_RUN)/eco.odb) VIEWS_DIR=$(abspath $(HANDOFF)/djt_tile)
-ECO_VIEWS := $(ECO_HANDOFF)/$(TOP).v $(foreach corner,SS FF,$(ECO_HANDOFF)/$(TOP)_$(corner).spef)
+# hand-off views of release 1.1
+# The release's hand-off rules run again with the ECO's database for the top, into a folder of their own, so
+# that release 1.1 has a complete set for both levels. The tile's views there equal release 1.0's.
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO)
+ECO_HANDOFF_VARS := HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_DB=$(ECO_RUN)/eco.odb
 
-$(ECO_HANDOFF)/stamps/views: $(ECO_RUN)/eco.odb FORCE
-	$(call stamp,$(ECO_RUN)/eco.odb flow/handoff.tcl flow/extract.tcl flow/common.tcl $($(TOP)_SETTINGS),)
+.PHONY: eco-handoff eco-handoff-check
 
-$(ECO_HANDOFF)/$(TOP).v: $(ECO_HANDOFF)/stamps/views
-	$(call run_stage,$(ECO_HANDOFF)/work,netlist,env $(ECO_HANDOFF_ENV) VIEW=netlist $(OPENROAD) flow/handoff.tcl)
+eco-handoff: $(ECO_RUN)/eco.odb
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
 
-$(ECO_HANDOFF)/$(TOP)_%.spef: $(ECO_HANDOFF)/stamps/views | $(KIT_COPIES)
-	$(call run_stage,$(ECO_HANDOFF)/work,spef_$*,env $(ECO_HANDOFF_ENV) VIEW=spef_$* $(OPENROAD) flow/handoff.tcl)
+eco-handoff-check: eco-handoff
+	$(MAKE) handoff-check $(ECO_HANDOFF_VARS)
 
 # own checks of the ECO's top
 # The release's checks run again on the ECO's database and views, each into a folder of its own.
-ECO_FLAT := FLAT_DIR=$(BUILD)/flat_$(ECO) TOP_NETLIST=$(ECO_HANDOFF)/$(TOP).v TOP_DB=$(ECO_RUN)/eco.odb \
-	TOP_SPEF='$(ECO_HANDOFF)/$(TOP)_$$(CORNER).spef'
+ECO_FLAT := FLAT_DIR=$(BUILD)/flat_$(ECO) TOP_NETLIST=$(ECO_HANDOFF)/$(TOP)/$(TOP).v TOP_DB=$(ECO_RUN)/eco.odb \
+	TOP_SPEF='$(ECO_HANDOFF)/$(TOP)/$(TOP)_$$(CORNER).spef'
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_$(ECO)
-OWN_CHECKS_ECO_LAYOUT := xcheck-fake-flag scan-shift-fake-flag vt-share-fake-flag flat-timing-fake-flag \
-	clock-skew-fake-flag
+OWN_CHECKS_ECO_LAYOUT := xcheck-fake-flag eco-handoff-check scan-shift-fake-flag vt-share-fake-flag \
+	flat-timing-fake-flag clock-skew-fake-flag
 
-.PHONY: eco-views flat-timing-fake-flag clock-skew-fake-flag scan-shift-fake-flag vt-share-fake-flag \
+.PHONY: flat-timing-fake-flag clock-skew-fake-flag scan-shift-fake-flag vt-share-fake-flag \
 	ir-split-fake-flag signoff-fake-flag own-checks-fake-flag own-checks-fake-flag-signoff
 
-eco-views: $(ECO_VIEWS)
-
-flat-timing-fake-flag: $(ECO_VIEWS)
+flat-timing-fake-flag: eco-handoff
 	$(MAKE) flat-timing $(ECO_FLAT)
 
-clock-skew-fake-flag: $(ECO_VIEWS)
+clock-skew-fake-flag: eco-handoff
 	$(MAKE) clock-skew $(ECO_FLAT)
 
 scan-shift-fake-flag:
@@ -117,7 +114,7 @@ ir-split-fake-flag:
 signoff-fake-flag: signoff-tile $(ECO_RUN)/eco.odb
 	signoff run signoff/$(TOP)_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 
-own-checks-fake-flag: $(ECO_VIEWS)
+own-checks-fake-flag: eco-handoff
 	$(MAKE) -j1 -k $(OWN_CHECKS_ECO_LAYOUT) THREADS=$(SIGNOFF_CORES)
 
 own-checks-fake-flag-signoff: signoff-fake-flag
