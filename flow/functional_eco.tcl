@@ -26,11 +26,12 @@ set handle [open $run/eco/edits.txt]
 set edits [split [string trim [read $handle]] \n]
 close $handle
 
+# Fill goes in again after routing, so the cells of the start are counted without it.
+remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
-remove_fillers
 global_route -start_incremental
 
 proc edit_net {reference} {
@@ -304,8 +305,8 @@ foreach name $endpoints {
             break
         }
         incr count
-        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-            -location $location -buffer_name ${tag}_delay$count -net_name ${tag}_delayed$count
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name ${tag}_delay$count \
+            -net_name ${tag}_delayed$count
         set setup_slack [expr {$setup_slack - 2 * [dict get $hold_cells $cell]}]
         incr inserted
     }

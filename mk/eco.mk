@@ -21,14 +21,18 @@ $(ECO_SOURCES)/sources.done: $(ECO_SOURCES)/stamps/sources
 eco-sources: $(ECO_SOURCES)/sources.done
 
 # four-state reset simulation of the patched RTL
+# It patches a copy of its own, so that a fault planted in the frozen RTL never reaches the ECO's sources.
 XCHECK_ECO := $(BUILD)/xcheck_$(ECO)
 
 .PHONY: xcheck-fake-flag
 
-xcheck-fake-flag: $(ECO_SOURCES)/sources.done
+xcheck-fake-flag:
+	@rm -rf $(XCHECK_ECO)
 	@mkdir -p $(XCHECK_ECO)
-	iverilog -g2012 -I$(ECO_SOURCES)/rtl -o $(XCHECK_ECO)/sim -s reset_x_tb $(ECO_SOURCES)/tb/reset_x_tb.v \
-		$(ECO_SOURCES)/rtl/*.v $(ECO_SOURCES)/tb/fakeregfile_128x64.v
+	cp -r rtl tb $(XCHECK_ECO)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(XCHECK_ECO) < $$patch || exit 1; done
+	iverilog -g2012 -I$(XCHECK_ECO)/rtl -o $(XCHECK_ECO)/sim -s reset_x_tb $(XCHECK_ECO)/tb/reset_x_tb.v \
+		$(XCHECK_ECO)/rtl/*.v $(XCHECK_ECO)/tb/fakeregfile_128x64.v
 	vvp -n $(XCHECK_ECO)/sim | tee $(XCHECK_ECO)/run.log
 	@grep -q "^XCHECK PASS" $(XCHECK_ECO)/run.log
 
@@ -109,12 +113,19 @@ ir-split-fake-flag:
 	python3 scripts/ir_split.py --tile $(BUILD)/signoff/djt_tile/report.json --top $(ECO_SIGNOFF_OUT)/report.json
 
 # sign-off of release 1.1
-# The ECO's run needs the tile's verdict and its own database, not the release top's verdict, so with make -j2
-# it runs beside that.
-signoff-fake-flag: signoff-tile $(ECO_RUN)/eco.odb
+# The release's top is built by a make of its own under top-built, so the ECO is too, after it. The ECO's
+# sign-off needs the tile's verdict and its own database, not the release top's verdict, so with make -j2 it
+# runs beside that.
+.PHONY: eco-built
+
+eco-built: top-built
+	$(MAKE) eco-route
+	$(MAKE) eco-handoff
+
+signoff-fake-flag: signoff-tile eco-built
 	signoff run signoff/$(TOP)_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 
-own-checks-fake-flag: eco-handoff
+own-checks-fake-flag: eco-built
 	$(MAKE) -j1 -k $(OWN_CHECKS_ECO_LAYOUT) THREADS=$(SIGNOFF_CORES)
 
 own-checks-fake-flag-signoff: signoff-fake-flag

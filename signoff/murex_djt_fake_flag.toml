@@ -15,8 +15,13 @@ keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = [
     # the fake flag's pin registers, new sinks of the leaf clock nets of the lane valid registers
     "u_writer.pin_fake*",
+    # the former drivers of the buffers' bit 63 pins: the lane valid inverters, a repair buffer and the hold cells
+    # in front of those pins, which the gate of each lane valid bit and its own hold cells replace
+    "_12334_", "_12335_", "_12336_", "_12337_", "_12338_", "_12339_", "_12340_", "_18299_", "place3123",
+    "hold5011", "hold5012", "hold5080", "hold5172", "hold5173", "hold5206", "hold5225", "hold5319", "hold5367",
+    "hold5469",
 ]
-reason = "release 1.1 adds a pin register for bit 53 of each lane and gates the stored lane valid with it"
+reason = "release 1.1 adds a pin register for bit 53 of each lane and gates the stored lane valid bit with it"
 
 # size of the ECO: eight pin registers with their port buffers, the gating of the eight lane valid bits and
 # the delay cells of the new hold paths, about 80 cells in a trial on the clocked top before routing
