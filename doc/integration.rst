@@ -237,6 +237,27 @@ The constraint files source the sign-off installation's ``sdc.tcl`` for ``at_mea
 
 The models are optimistic for setup and pessimistic for hold on the outputs with the longest wires, most on ``load_east_data[2]``, and on ``load_west_first`` (up to +12.65 and -9.23 ps at SS). They are optimistic for hold by up to 7.93 ps at SS and 3.95 ps at FF, most on ``load_west_data[159]``. The smallest flat hold slack of the sample, 27.42 ps at FF on tile 7's ``merge_east_data[154]``, is 1.52 ps below the model's. Flat timing therefore stays the reference between the levels.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - a5580c3
+     - First release.
+   * - 1.1
+     - 74d0e0a
+     - Bit 53 of each track word is the fake flag, and a track with the flag set is not used (interface manual, sections Words and Result of a crossing).
+
+Release 1.1 keeps the ports, pins, outline, supply grid, budgets, chain count and tile of release 1.0, and its abstract equals release 1.0's. It is an ECO on release 1.0's routed top. Eight pin registers take bit 53 of the lanes. Each sits on the leaf clock net of its lane's valid register and follows it on its scan chain, so chain 2 is 3 flops longer (7,962) and chain 3 is 5 longer (7,945). A gate in front of bit 63 of each track buffer stores a fake track as not valid. ``clk`` then has 920 port registers in ``func``, of which 444 take the track inputs, and the clock insertion at the port registers is that of release 1.0 within a picosecond.
+
+A chip that moves to release 1.1 must drive bit 53 of every lane, which release 1.0 ignored, within the track port budget, and must read release 1.1's views. In its timing models bit 53 of each lane has setup and hold checks like the other track bits. ``make eco-handoff`` writes the views of both levels into ``build/handoff_fake_flag``, by the rules of release 1.0's views from the ECO's database, and the tile's views there equal release 1.0's. ``make handoff`` still writes release 1.0's.
+
 Estimates and limits
 --------------------
 

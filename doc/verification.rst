@@ -221,3 +221,5 @@ Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off v
      - ``make view-agreement-fault``: the SS model with the clock-to-output of ``merge_east_bx[2]`` made 20% slow (``tests/cases/tile_model_slow_arc.awk``), against the flat session of ``make view-agreement``. The report puts its most pessimistic setup, -66.62 ps, and its most optimistic hold, +58.80 ps, on tile 7's ``merge_east_bx[2]``.
 
 The port budgets of the top are counted, as in sign-off, from the mean clock arrival at the top's own port registers: a session of the top alone, with the mode's constraints, finds that mean (``scripts/flat_reference.tcl``), and the flat session uses it. The mean over every register, the tiles' included, lies later and made the top's input registers read hold misses that sign-off does not see.
+
+Release 1.1 is checked on the database of its ECO with the same scripts. ``make own-checks-fake-flag`` runs the four-state reset simulation of the patched RTL (``make xcheck-fake-flag``, on a patched copy of its own), the hand-off checks of release 1.1's views, the scan shift flush of the assembled top with the chain report that the ECO writes, the SLVT share of the ECO's database, and flat timing and clock skew on release 1.1's views, each into a folder of its own under the build folder. ``make ir-split-fake-flag`` adds the tile's drop to that of release 1.1's sign-off run. The fault demonstrations of these scripts are those of release 1.0, since the scripts are the same. The fault of release 1.1's sign-off configuration plants the same reset fault in the frozen RTL and expects the patched simulation to fail.

@@ -132,3 +132,10 @@ own-checks-fake-flag-signoff: signoff-fake-flag
 	$(MAKE) -k ir-split-fake-flag
 
 signoff: signoff-fake-flag own-checks-fake-flag own-checks-fake-flag-signoff
+
+# the ECO's cells over the start's, cropped to where they lie
+.PHONY: eco-picture
+
+eco-picture:
+	openroad -python -no_splash -exit scripts/eco_picture.py --odb $(ECO_RUN)/eco.odb \
+		--out $(IMAGES)/murex_djt_$(ECO)_eco.png --cells 'eco_$(ECO)*' 'u_writer.pin_fake*' 'trk_data*_buffer'

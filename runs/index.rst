@@ -217,6 +217,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      -
      -
      - r20_fake_flag_tests.rst
+   * - r21
+     - murex_djt, release 1.1
+     - release 1.0 rebuilt from an empty folder (both levels SIGNOFF PASS under the release bars), then the fake flag's ECO on its routed top: 79 cells added, 19 removed, every sign-off check but the nets rerouted goal, own checks but the neighbour skew
+     - +33.0 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 180,630 (die)
+     - r21_release_1_1.rst
 
 Other records:
 

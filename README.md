@@ -6,7 +6,31 @@ murex-djt is a displaced-jet track-counting trigger engine for one phi sector of
 
 The routed top after its ECO (run r15, drawn by `make layout-pictures`): the track buffers in the upper west arm (blue boxes), the feeders and control below them next to tile 0, the eight tiles in a row (grey boxes), the clock strip and clock tree (orange) above them, the output stage beside tile 7, and the blocked notch in the north-east corner. Registers are red, clock gates yellow, buffers blue and other logic green. `doc/images/djt_tile_final.png` shows the tile the same way, and `doc/images/*_ir_VDD.png` and `*_ir_VSS.png` the static drop of each rail. `make pictures` draws them.
 
+<img src="doc/images/murex_djt_fake_flag_eco.png" width="480" alt="release 1.1's ECO cells in the upper west arm, beside the track buffers and the track ports">
+
+Release 1.1's ECO over release 1.0's layout (run r21, drawn by `make eco-picture`): the upper west arm with the eight track buffers (boxes), the cells of release 1.0 in grey and the 79 cells of the ECO in magenta. The lane valid gates and their hold cells sit at the buffers' bit 63 pins, and the pin registers with their port buffers and delay cells beside the track ports on the arm's east edge (purple).
+
 ## Status
+
+Release 1.1 is the design of commit 74d0e0a (run r21). It adds the fake flag of the track word (bit 53, set by the track finder for a track that its fake-track classifier rejects), and a flagged track is not used in any jet. Ports, ring map, defaults, latency and rhythm are those of release 1.0. The change is an ECO on release 1.0's routed top, which stays buildable as it was, and the tile is not touched. The ECO adds eight pin registers for bit 53, each on the scan chain and leaf clock net of its lane's valid register, and a gate in front of each track buffer's valid bit, so that a fake track is stored as not valid. With their port buffers and the delay cells of the new hold paths that makes 79 cells added, 19 removed, none moved or resized, and no routing violation.
+
+In run r21 an empty build folder on a new machine was filled by `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release` on commit dbe7ad3, which rebuilt release 1.0 byte for byte with SIGNOFF PASS at both levels under the release bars. On commit 74d0e0a the ECO, release 1.1's sign-off run and its own checks then ran in that folder, each by its make target. Release 1.1's top passes every sign-off check but one of its own goals on the size of the ECO: sign-off counts 212 nets rerouted against a target of 160, since it also counts the nets that the detailed router moved around the new wires. That item is listed in `signoff/pending`. Every own check passes on release 1.1 but the neighbour skew, whose figures equal release 1.0's, and the spread over all registers stays at 97.8 ps at SS. `make signoff` now builds both releases and runs every sign-off and own check in one command; a run of it from an empty folder (run r22) was started on commit 74d0e0a but had not ended when this was written.
+
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Clock, top | 893 ps at SS and FF with 5% OCV, both modes | setup +31.4 ps, hold +3.1 ps in sign-off | setup +33.0 ps, hold +2.6 ps in sign-off |
+| Flat timing | met at SS and FF in both modes | setup +31.4 ps (SS), hold +3.1 ps (FF) | setup +33.0 ps (SS), hold +2.6 ps (FF) |
+| Throughput and latency | one crossing every 28 cycles, 64 cycles at most | 28 and 47 cycles (`workload`) | 28 and 47 cycles (`workload` and `fake`) |
+| Scan shift | every chain of the assembled top | 7,959, 7,959, 7,959, 7,940 and 559 flops | 7,959, 7,959, 7,962, 7,945 and 559 flops |
+| Clock skew, overall | 100 ps over all registers | 97.8 ps at SS, 66.9 ps at FF | 97.8 ps at SS, 66.9 ps at FF |
+| Clock skew, neighbours | 30 ps at FF with OCV | missed: worst pair 43.8 to 51.7 ps on four crossings | missed, as release 1.0 |
+| Static IR drop | 2% in the top, 3% together | top 1.84% and 1.93%, with the tile 2.14% and 2.20% (VDD, VSS) | top 1.84% and 1.93%, with the tile 2.14% and 2.20% |
+| SLVT share, top | 35% of logic cells | 18.9% | 18.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
+| ECO size | release 1.1's own goals: 100 cells added, none moved, 160 nets rerouted | | 79 added, 0 moved, 212 rerouted (missed) |
+| Sign-off | SIGNOFF PASS | tile and top SIGNOFF PASS under the release bars | every check passes but the nets rerouted goal |
+
+Release 1.1's figures come from run r21. Release 1.0's come from the same run and equal those of run r15, on which the table below rests.
 
 Release 1.0 is commit a5580c3 (run r15). On commit 9a97c68, a clean checkout with an empty build folder was built with one command, `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release`, in 2 hours 42 minutes (run r16, with signoff 1.6d). It built both levels, ran `signoff run --release` on each, wrote the hand-off views and ran every own check, the IR split after the top's sign-off. Both levels end in SIGNOFF PASS under the release bars, the tile with 28 checks and the top with 31, and every own check passes but the neighbour skew, which makes the command end with exit status 2. Its databases equal those of release 1.0 byte for byte. In run r15 the sign-off runs and the IR split had to be run by hand, since the Makefile then passed `--record` beside `--release`.
 
@@ -63,7 +87,7 @@ Every figure of the table comes from run r15 on commit a5580c3, except the tile 
 
 ## Tools
 
-The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml` and `signoff/murex_djt.toml`, and the misses that are still open are listed in `signoff/pending`. The scan stitch feeds tile 0's four scan inputs from the top's chains, which the RTL ties low; the top's configuration lists those four pins under `[[inserted]]`, held at 0 in `func`, where a tile reads them only under `scan_en`, and the scan shift flush of the assembled top (`make scan-shift-top`) is their test.
+The flow needs Yosys (with its built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, as installed on the project's machines. Sign-off is the installed `signoff` command, which the project needs and does not contain. Its configurations are `signoff/djt_tile.toml`, `signoff/murex_djt.toml` for release 1.0's top and `signoff/murex_djt_fake_flag.toml` for release 1.1's, and the misses that are still open are listed in `signoff/pending`. The scan stitch feeds tile 0's four scan inputs from the top's chains, which the RTL ties low; the top's configuration lists those four pins under `[[inserted]]`, held at 0 in `func`, where a tile reads them only under `scan_en`, and the scan shift flush of the assembled top (`make scan-shift-top`) is their test.
 
 ## Use
 
@@ -71,12 +95,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement with its checks, `signoff run --early` on both levels, the floorplan and scan check of the placed tile and the four-state reset simulation. CI routes no tile, so it builds the top's floorplan and power grid on an abstract and timing models written from the placed tile (`TILE_VIEWS_FROM=global_place`, in `handoff_global_place` and `murex_djt_tile_global_place` under the build folder). `make top-check-floorplan` then holds that floorplan to its targets: the buffers' places and orientations, the tiles on the track period in one row, the notch blocked on every routing layer, the pin sides, the channel widths and the routing layers. `make top-check-floorplan-fault` shows the check failing on a floorplan with a tile moved off the track period, a buffer turned upright or the notch open on M5. Other targets:
+It runs the model's self-test, the check that the committed cases of both releases equal the generator's, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on release 1.1's patched RTL, release 1.1's synthesis with `signoff run --early` on it, the tile's flow through global placement with its checks, `signoff run --early` on both levels, the floorplan and scan check of the placed tile and the four-state reset simulation. CI routes no tile, so it builds the top's floorplan and power grid on an abstract and timing models written from the placed tile (`TILE_VIEWS_FROM=global_place`, in `handoff_global_place` and `murex_djt_tile_global_place` under the build folder). `make top-check-floorplan` then holds that floorplan to its targets: the buffers' places and orientations, the tiles on the track period in one row, the notch blocked on every routing layer, the pin sides, the channel widths and the routing layers. `make top-check-floorplan-fault` shows the check failing on a floorplan with a tile moved off the track period, a buffer turned upright or the notch open on M5. Other targets:
 
 | Target | Builds |
 |---|---|
 | `make tile-eco`, `make top-eco` | each level from its RTL through routing, fill, GDS and the ECO stage, under `build/` |
 | `make -k -j2 signoff` | both levels to GDS, `signoff run` on each (the tile's beside the top's build), the hand-off views and every own check |
+| `make eco-sources` | the copy of the RTL and testbench with release 1.1's patches (`eco/`), in `build/fake_flag` |
+| `make eco-synth`, `make eco-route` | release 1.1's synthesis, and its ECO on release 1.0's routed top (`flow/functional_eco.tcl`), in `build/murex_djt_fake_flag` |
+| `make eco-handoff`, `make own-checks-fake-flag` | release 1.1's hand-off views of both levels in `build/handoff_fake_flag`, and the own checks on its top |
+| `make signoff-fake-flag`, `make ir-split-fake-flag` | `signoff run` on release 1.1's top, and its IR split |
+| `make eco-picture` | the ECO's cells over release 1.0's layout, into `doc/images/murex_djt_fake_flag_eco.png` |
 | `make pictures` | the layout pictures and the drop maps of both levels, into `doc/images` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make own-checks` | the project's own checks on the built levels, each with its fault demonstration |
