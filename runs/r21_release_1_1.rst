@@ -74,7 +74,17 @@ Sign-off
     figures: ... setup_slack_ns=0.032958 hold_slack_ns=0.002591 timed_endpoints=30670 ...
     SIGNOFF FAIL murex_djt_fake_flag (not signed off): 30 passed; failed: goals, record; not applicable: antenna, rebuilt
 
-Every other check passed, among them bench (11 runs), gatesim, rtl, mutants, crossings, clocks (920 port registers of ``clk``, port skew 38.0 ps at SS against 44.65), slack, electrical, ir, routing and lvs. The record check failed because that run was the configuration's first, without ``--record``.
+Every other check passed, among them bench (11 runs), gatesim, rtl, mutants, crossings, clocks (920 port registers of ``clk``, port skew 38.0 ps at SS against 44.65), slack, electrical, ir, routing and lvs. The record check failed because that run was the configuration's first, without ``--record``. A second run on the same database with ``--record`` (into ``build/signoff/murex_djt_fake_flag_record``) wrote the configuration's figures to ``runs/signoff.csv`` and ended the same way but for that check:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3642 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 212 (at most 160)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL murex_djt_fake_flag (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, record
+
+It started before the pending row of the goal was written, so its verdict is FAIL and not OPEN.
 
 The size goals were set from a trial of the stage on the clocked top before routing, which cleared 112 nets, with margin. Sign-off's count also takes the nets that the detailed router moved to make room for the new wires, which the ECO does not touch itself. The miss stands in ``signoff/pending``. The delay cells drive most of the count: every one of them adds two nets and shifts wires around it. A smaller hold margin than 15 ps, or one delay cell of the kit's largest size where two smaller ones went in, would cut it, but was not tried.
 

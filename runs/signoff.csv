@@ -28,3 +28,18 @@ murex_djt,setup_slack_ns,0.031351
 murex_djt,synth_cells,12747
 murex_djt,timed_endpoints,30638
 murex_djt,wire_length_um,292048
+murex_djt_fake_flag,bench_crossing_interval_cycles,28
+murex_djt_fake_flag,bench_latency_cycles,47
+murex_djt_fake_flag,cell_area_um2,2734.25
+murex_djt_fake_flag,core_area_um2,178494
+murex_djt_fake_flag,die_area_um2,180633
+murex_djt_fake_flag,excepted_endpoints,1138
+murex_djt_fake_flag,exceptions,15
+murex_djt_fake_flag,hold_slack_ns,0.002591
+murex_djt_fake_flag,max_delays_ns,10.893
+murex_djt_fake_flag,period_ns,0.893
+murex_djt_fake_flag,power_mw,229.333
+murex_djt_fake_flag,setup_slack_ns,0.032958
+murex_djt_fake_flag,synth_cells,12724
+murex_djt_fake_flag,timed_endpoints,30670
+murex_djt_fake_flag,wire_length_um,292421
