@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scan.tcl
 
 set start_db $::env(ECO_START_DB)
 set prefix $::env(ECO_PREFIX)
-set eco_hold_margin 15
+set eco_hold_margin 8
 set eco_setup_margin 5
 
 read_libraries
@@ -98,6 +98,34 @@ foreach line $edits {
     }
 }
 
+# A sink keeps the buffers and delay cells that serve it alone: the new cone drives the first of them, so that
+# their wires and their delay stay as they were.
+proc chain_head {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return $iterm
+        }
+        set driver ""
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1} {
+            return $iterm
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUFx|HB)} [[$inst getMaster] getName]]} {
+            return $iterm
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+
 set endpoints {}
 foreach line $edits {
     switch [lindex $line 0] {
@@ -111,7 +139,7 @@ foreach line $edits {
         }
         reconnect {
             lassign $line kind name pin
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [chain_head [[$block findInst $name] findITerm $pin]]
             set old [$iterm getNet]
             $iterm disconnect
             $iterm connect [edit_net [lrange $line 3 end]]
@@ -271,7 +299,9 @@ release_placement $placed
 
 # hold of the new paths
 # Only the pins that the ECO rewired are mended, each with delay cells in front of it, so that no path of the
-# start changes. The margin covers the difference between the placement estimate and the extracted wires.
+# start changes. The paths are timed again after each cell, so that every cell counts with its real delay. The
+# margin covers the difference between the placement estimate and the extracted wires, which was -5.9 to +31.5 ps
+# on 458 inputs of the track pin registers and track buffers in release 1.0's routed top.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
@@ -284,32 +314,34 @@ foreach name $endpoints {
     set slack [get_property $pin slack_min]
     set setup_slack [get_property $pin slack_max]
     puts [format "new path to %s: hold %.1f ps, setup %.1f ps" $name $slack $setup_slack]
-    set deficit [expr {$eco_hold_margin - $slack}]
-    set cells {}
-    while {$deficit > 0} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set tag ${prefix}_[string map {[ _ ] {} / _ . _ $ {} \\ {}} $name]
+    set count 0
+    while {$slack < $eco_hold_margin} {
+        if {$count == 8} {
+            error "$name still misses hold by [expr {$eco_hold_margin - $slack}] ps after 8 delay cells"
+        }
+        # the smallest cell that closes the gap, or the largest
+        set deficit [expr {$eco_hold_margin - $slack}]
         foreach {cell delay} $hold_cells {
             if {$delay >= $deficit} {
                 break
             }
         }
-        lappend cells $cell
-        set deficit [expr {$deficit - $delay}]
-    }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    set tag ${prefix}_[string map {[ _ ] {} / _ . _ $ {} \\ {}} $name]
-    set count 0
-    foreach cell $cells {
-        if {$setup_slack - 2 * [dict get $hold_cells $cell] < $eco_setup_margin} {
+        if {$setup_slack - 2 * $delay < $eco_setup_margin} {
             puts "left: $name, setup slack $setup_slack ps"
             break
         }
         incr count
         insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name ${tag}_delay$count \
             -net_name ${tag}_delayed$count
-        set setup_slack [expr {$setup_slack - 2 * [dict get $hold_cells $cell]}]
         incr inserted
+        estimate_parasitics -placement
+        set slack [get_property $pin slack_min]
+        set setup_slack [get_property $pin slack_max]
     }
+    puts [format "  %d delay cells, hold %.1f ps, setup %.1f ps" $count $slack $setup_slack]
 }
 set_case_analysis 0 [get_ports $case_ports]
 puts "delay cells inserted: $inserted"
@@ -352,8 +384,66 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 global_connect
 write_db $run/eco/before_route.odb
 
+# shapes of a wire: layer or via, and box
+proc wire_geometry {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set kind [$via getName]
+            } else {
+                set kind [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# The detailed router reworks the nets of the clock tree that have a non-default rule wherever it meets them,
+# although the ECO leaves them as they are: in a trial it rerouted 43 of the 50, a quarter of the nets rerouted.
+# Those that the ECO does not touch lose their rule while it runs. It then leaves their shapes as they were, but
+# writes them again without the rule, so each gets its rule and a copy of its own wire back where its shapes are
+# unchanged.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        lappend ruled_nets [list $net $rule $copy [wire_geometry $copy]]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "nets whose non-default rule is held back during detailed routing: [llength $ruled_nets]"
+
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
+
+set restored 0
+foreach entry $ruled_nets {
+    lassign $entry net rule copy shapes
+    $net setNonDefaultRule $rule
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_geometry $wire] eq $shapes} {
+        odb::dbWire_destroy $wire
+        $copy attach $net
+        incr restored
+    } else {
+        puts "warning: the detailed router moved [$net getName], which keeps its new wire"
+        odb::dbWire_destroy $copy
+    }
+}
+puts "nets with a non-default rule whose own wire was put back: $restored of [llength $ruled_nets]"
 
 fill_routed
 write_stage eco
@@ -397,12 +487,13 @@ read_sdc [lindex $sdc_files 0]
 set_propagated_clock [all_clocks]
 report_stage_timing eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-set handle [open $reports/eco_summary.txt w]
+# The stage's timing summary is eco_summary.txt, so the size of the change has a file of its own.
+set handle [open $reports/eco_size.txt w]
 puts $handle [format "registers_added %d" [llength $new_registers]]
 puts $handle [format "cells_added    %d" [llength $added]]
 puts $handle [format "cells_removed  %d" [llength $removed]]
 puts $handle [format "cells_resized  %d" [llength $resized]]
 puts $handle [format "cells_moved    %d" [llength $moved]]
-puts $handle [format "nets_rerouted  %d" [dict size $rerouted]]
+puts $handle [format "nets_cleared   %d" [dict size $rerouted]]
 puts $handle [format "drc            %d" $drc_count]
 close $handle

@@ -68,7 +68,7 @@ eco-synth: $(ECO_RUN)/synth.v
 	@cat $(ECO_RUN)/reports/synth_summary.txt
 
 eco-route: $(ECO_RUN)/eco.odb
-	@cat $(ECO_RUN)/reports/eco_summary.txt
+	@cat $(ECO_RUN)/reports/eco_summary.txt $(ECO_RUN)/reports/eco_size.txt
 
 # hand-off views of release 1.1
 # The release's hand-off rules run again with the ECO's database for the top, into a folder of their own, so

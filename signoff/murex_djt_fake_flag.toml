@@ -15,11 +15,11 @@ keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = [
     # the fake flag's pin registers, new sinks of the leaf clock nets of the lane valid registers
     "u_writer.pin_fake*",
-    # the former drivers of the buffers' bit 63 pins: the lane valid inverters, a repair buffer and the hold cells
-    # in front of those pins, which the gate of each lane valid bit and its own hold cells replace
-    "_12334_", "_12335_", "_12336_", "_12337_", "_12338_", "_12339_", "_12340_", "_18299_", "place3123",
-    "hold5011", "hold5012", "hold5080", "hold5172", "hold5173", "hold5206", "hold5225", "hold5319", "hold5367",
-    "hold5469",
+    # the former drivers of the buffers' bit 63 pins: the lane valid inverters and the hold cells between each lane
+    # valid register and its inverter, which the gate of each lane valid bit replaces; the buffer and hold cells
+    # after the inverters stay in front of the pins
+    "_12334_", "_12335_", "_12336_", "_12337_", "_12338_", "_12339_", "_12340_", "_18299_",
+    "hold5011", "hold5172", "hold5206", "hold5225", "hold5319", "hold5367", "hold5469",
 ]
 reason = "release 1.1 adds a pin register for bit 53 of each lane and gates the stored lane valid bit with it"
 
