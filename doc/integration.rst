@@ -251,7 +251,7 @@ Releases
      - a5580c3
      - First release.
    * - 1.1
-     - 74d0e0a
+     - b4ac80a
      - Bit 53 of each track word is the fake flag, and a track with the flag set is not used (interface manual, sections Words and Result of a crossing).
 
 Release 1.1 keeps the ports, pins, outline, supply grid, budgets, chain count and tile of release 1.0, and its abstract equals release 1.0's. It is an ECO on release 1.0's routed top. Eight pin registers take bit 53 of the lanes. Each sits on the leaf clock net of its lane's valid register and follows it on its scan chain, so chain 2 is 3 flops longer (7,962) and chain 3 is 5 longer (7,945). A gate in front of bit 63 of each track buffer stores a fake track as not valid. ``clk`` then has 920 port registers in ``func``, of which 444 take the track inputs, and the clock insertion at the port registers is that of release 1.0 within a picosecond.

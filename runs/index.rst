@@ -227,6 +227,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 180,630 (die)
      - r21_release_1_1.rst
+   * - r22
+     - djt_tile, murex_djt, release 1.1
+     - release 1.0 by make signoff from an empty folder (both levels SIGNOFF PASS), three changes to the ECO stage (nets rerouted 184, 171, 121 against 160), then release 1.1 SIGNOFF PASS under the release bars with 54 cells added; own checks but the neighbour skew
+     - +33.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 180,630 (die)
+     - r22_release_1_1_eco_size.rst
 
 Other records:
 

@@ -8,29 +8,29 @@ The routed top after its ECO (run r15, drawn by `make layout-pictures`): the tra
 
 <img src="doc/images/murex_djt_fake_flag_eco.png" width="480" alt="release 1.1's ECO cells in the upper west arm, beside the track buffers and the track ports">
 
-Release 1.1's ECO over release 1.0's layout (run r21, drawn by `make eco-picture`): the upper west arm with the eight track buffers (boxes), the cells of release 1.0 in grey and the 79 cells of the ECO in magenta. The lane valid gates and their hold cells sit at the buffers' bit 63 pins, and the pin registers with their port buffers and delay cells beside the track ports on the arm's east edge (purple).
+Release 1.1's ECO over release 1.0's layout (run r22, drawn by `make eco-picture`): the upper west arm with the eight track buffers (boxes), the cells of release 1.0 in grey and the 54 cells of the ECO in magenta. The lane valid gates and their delay cells sit at the buffers' bit 63 pins, and the pin registers with their port buffers and delay cells beside the track ports on the arm's east edge (purple).
 
 ## Status
 
-Release 1.1 is the design of commit 74d0e0a (run r21). It adds the fake flag of the track word (bit 53, set by the track finder for a track that its fake-track classifier rejects), and a flagged track is not used in any jet. Ports, ring map, defaults, latency and rhythm are those of release 1.0. The change is an ECO on release 1.0's routed top, which stays buildable as it was, and the tile is not touched. The ECO adds eight pin registers for bit 53, each on the scan chain and leaf clock net of its lane's valid register, and a gate in front of each track buffer's valid bit, so that a fake track is stored as not valid. With their port buffers and the delay cells of the new hold paths that makes 79 cells added, 19 removed, none moved or resized, and no routing violation.
+Release 1.1 is the design of commit b4ac80a (run r22). It adds the fake flag of the track word (bit 53, set by the track finder for a track that its fake-track classifier rejects), and a flagged track is not used in any jet. Ports, ring map, defaults, latency and rhythm are those of release 1.0. The change is an ECO on release 1.0's routed top, which stays buildable as it was, and the tile is not touched. The ECO adds eight pin registers for bit 53, each on the scan chain and leaf clock net of its lane's valid register, and a gate in front of each track buffer's valid bit, so that a fake track is stored as not valid. With their port buffers and the delay cells of the new hold paths that makes 54 cells added, 15 removed, none moved or resized, 121 nets rerouted and no routing violation.
 
-In run r21 an empty build folder on a new machine was filled by `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release` on commit dbe7ad3, which rebuilt release 1.0 byte for byte with SIGNOFF PASS at both levels under the release bars. On commit 74d0e0a the ECO, release 1.1's sign-off run and its own checks then ran in that folder, each by its make target. Release 1.1's top passes every sign-off check but one of its own goals on the size of the ECO: sign-off counts 212 nets rerouted against a target of 160, since it also counts the nets that the detailed router moved around the new wires. That item is listed in `signoff/pending`. Every own check passes on release 1.1 but the neighbour skew, whose figures equal release 1.0's, and the spread over all registers stays at 97.8 ps at SS. `make signoff` now builds both releases and runs every sign-off and own check in one command; a run of it from an empty folder (run r22) was started on commit 74d0e0a but had not ended when this was written.
+In run r22 an empty build folder on a new machine was filled by `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4` on commit 7f6c14e, which rebuilt release 1.0 byte for byte with SIGNOFF PASS at both levels. The ECO of that commit (run r21) had missed its own goal of 160 nets rerouted with 212. Three changes to the stage, each from a cause read in the layout, brought it to 184, 171 and then 121: delay cells timed in place with a measured margin, rewired pins that keep their own delay cells, and the clock tree's ruled nets kept out of the detailed router's way (run r22). On commit b4ac80a the ECO, release 1.1's hand-off views, the sign-off runs of the tile and of release 1.1 under the release bars and release 1.1's own checks then ran in that folder by their make targets. Both gave SIGNOFF PASS under the release bars, the tile with 28 checks and release 1.1's top with 32, its frozen table and size goals included, and every own check of release 1.1 passes but the neighbour skew, whose figures equal release 1.0's. `make signoff` builds both releases and runs every sign-off and own check in one command; an uninterrupted run of it on commit b4ac80a from an empty folder is not yet recorded.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Clock, top | 893 ps at SS and FF with 5% OCV, both modes | setup +31.4 ps, hold +3.1 ps in sign-off | setup +33.0 ps, hold +2.6 ps in sign-off |
-| Flat timing | met at SS and FF in both modes | setup +31.4 ps (SS), hold +3.1 ps (FF) | setup +33.0 ps (SS), hold +2.6 ps (FF) |
+| Clock, top | 893 ps at SS and FF with 5% OCV, both modes | setup +31.4 ps, hold +3.1 ps in sign-off | setup +33.2 ps, hold +3.1 ps in sign-off |
+| Flat timing | met at SS and FF in both modes | setup +31.4 ps (SS), hold +3.1 ps (FF) | setup +33.2 ps (SS), hold +3.1 ps (FF) |
 | Throughput and latency | one crossing every 28 cycles, 64 cycles at most | 28 and 47 cycles (`workload`) | 28 and 47 cycles (`workload` and `fake`) |
 | Scan shift | every chain of the assembled top | 7,959, 7,959, 7,959, 7,940 and 559 flops | 7,959, 7,959, 7,962, 7,945 and 559 flops |
 | Clock skew, overall | 100 ps over all registers | 97.8 ps at SS, 66.9 ps at FF | 97.8 ps at SS, 66.9 ps at FF |
 | Clock skew, neighbours | 30 ps at FF with OCV | missed: worst pair 43.8 to 51.7 ps on four crossings | missed, as release 1.0 |
 | Static IR drop | 2% in the top, 3% together | top 1.84% and 1.93%, with the tile 2.14% and 2.20% (VDD, VSS) | top 1.84% and 1.93%, with the tile 2.14% and 2.20% |
-| SLVT share, top | 35% of logic cells | 18.9% | 18.8% |
+| SLVT share, top | 35% of logic cells | 18.9% | 18.8% (3,511 of 18,626) |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 |
-| ECO size | release 1.1's own goals: 100 cells added, none moved, 160 nets rerouted | | 79 added, 0 moved, 212 rerouted (missed) |
-| Sign-off | SIGNOFF PASS | tile and top SIGNOFF PASS under the release bars | every check passes but the nets rerouted goal |
+| ECO size | release 1.1's own goals: 100 cells added, none moved, 160 nets rerouted | | 54 added, 0 moved, 121 rerouted |
+| Sign-off | SIGNOFF PASS | tile and top SIGNOFF PASS under the release bars | tile and top SIGNOFF PASS under the release bars |
 
-Release 1.1's figures come from run r21. Release 1.0's come from the same run and equal those of run r15, on which the table below rests.
+Release 1.1's figures come from run r22. Release 1.0's come from runs r21 and r22, which rebuilt it byte for byte, and equal those of run r15, on which the table below rests.
 
 Release 1.0 is commit a5580c3 (run r15). On commit 9a97c68, a clean checkout with an empty build folder was built with one command, `make -k -j2 signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release`, in 2 hours 42 minutes (run r16, with signoff 1.6d). It built both levels, ran `signoff run --release` on each, wrote the hand-off views and ran every own check, the IR split after the top's sign-off. Both levels end in SIGNOFF PASS under the release bars, the tile with 28 checks and the top with 31, and every own check passes but the neighbour skew, which makes the command end with exit status 2. Its databases equal those of release 1.0 byte for byte. In run r15 the sign-off runs and the IR split had to be run by hand, since the Makefile then passed `--record` beside `--release`.
 
