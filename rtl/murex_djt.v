@@ -57,6 +57,16 @@ module murex_djt (
         .reset_out_n (ring_rst_n)
     );
 
+    // the ring's reset in the core's clock domain, for the shadow registers
+    wire ring_rst_core_n;
+
+    djt_reset_sync u_ring_reset_core_sync (
+        .clk         (clk),
+        .reset_in_n  (cfg_rst_n),
+        .test_mode   (test_mode),
+        .reset_out_n (ring_rst_core_n)
+    );
+
     // track writer and buffers
     wire         write_enable;
     wire [6:0]   write_address;
@@ -243,6 +253,7 @@ module murex_djt (
     djt_config_shadow u_shadow (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .ring_rst_n  (ring_rst_core_n),
         .request     (request),
         .holding     (holding),
         .copy_block  (copy_block),

@@ -75,7 +75,7 @@ reason = "the holding register is stable from before the request until the ackno
 scheme = "qualified"
 from = ["u_shadow.snapshot"]
 to = ["u_ring.held_status"]
-reason = "the snapshot is taken with the core's copy, before the acknowledge rises, and the ring loads it only on the synchronised acknowledge"
+reason = "the snapshot changes only with the core's copy, before the acknowledge rises, and holds until the next copy, which waits until the acknowledge has fallen; a core reset leaves both the snapshot and the acknowledge alone, and the ring loads the snapshot only on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -91,6 +91,13 @@ from = ["cfg_rst_n"]
 to = ["u_ring_reset_sync.capture_n", "u_ring_reset_sync.settled_n"]
 reason = "ring reset, asserted asynchronously and released through a two-stage synchroniser"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_ring_reset_core_sync.capture_n", "u_ring_reset_core_sync.settled_n"]
+reason = "ring reset in the core's domain, which clears the shadow registers' mark of a kept update, asserted asynchronously and released through a two-stage synchroniser"
+
 # In test mode the reset pins bypass the synchronisers, so that the tester controls every register directly.
 [[crossing]]
 scheme = "other"
@@ -103,23 +110,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain segment of the top ends in a DLLx1 lockup latch, which protects shift hold into the next segment"
 
-# bits 63 to 53 of every track word (doc/interface.rst, Words)
+# bits 63 to 54 of every track word (doc/interface.rst, Words)
 [[allow]]
 what = "unread_input"
 names = [
-    "trk_data[53]", "trk_data[54]", "trk_data[55]", "trk_data[56]", "trk_data[57]", "trk_data[58]", "trk_data[59]",
-    "trk_data[60]", "trk_data[61]", "trk_data[62]", "trk_data[63]", "trk_data[117]", "trk_data[118]",
+    "trk_data[54]", "trk_data[55]", "trk_data[56]", "trk_data[57]", "trk_data[58]", "trk_data[59]",
+    "trk_data[60]", "trk_data[61]", "trk_data[62]", "trk_data[63]", "trk_data[118]",
     "trk_data[119]", "trk_data[120]", "trk_data[121]", "trk_data[122]", "trk_data[123]", "trk_data[124]",
-    "trk_data[125]", "trk_data[126]", "trk_data[127]", "trk_data[181]", "trk_data[182]", "trk_data[183]",
+    "trk_data[125]", "trk_data[126]", "trk_data[127]", "trk_data[182]", "trk_data[183]",
     "trk_data[184]", "trk_data[185]", "trk_data[186]", "trk_data[187]", "trk_data[188]", "trk_data[189]",
-    "trk_data[190]", "trk_data[191]", "trk_data[245]", "trk_data[246]", "trk_data[247]", "trk_data[248]",
+    "trk_data[190]", "trk_data[191]", "trk_data[246]", "trk_data[247]", "trk_data[248]",
     "trk_data[249]", "trk_data[250]", "trk_data[251]", "trk_data[252]", "trk_data[253]", "trk_data[254]",
-    "trk_data[255]", "trk_data[309]", "trk_data[310]", "trk_data[311]", "trk_data[312]", "trk_data[313]",
+    "trk_data[255]", "trk_data[310]", "trk_data[311]", "trk_data[312]", "trk_data[313]",
     "trk_data[314]", "trk_data[315]", "trk_data[316]", "trk_data[317]", "trk_data[318]", "trk_data[319]",
-    "trk_data[373]", "trk_data[374]", "trk_data[375]", "trk_data[376]", "trk_data[377]", "trk_data[378]",
-    "trk_data[379]", "trk_data[380]", "trk_data[381]", "trk_data[382]", "trk_data[383]", "trk_data[437]",
+    "trk_data[374]", "trk_data[375]", "trk_data[376]", "trk_data[377]", "trk_data[378]",
+    "trk_data[379]", "trk_data[380]", "trk_data[381]", "trk_data[382]", "trk_data[383]",
     "trk_data[438]", "trk_data[439]", "trk_data[440]", "trk_data[441]", "trk_data[442]", "trk_data[443]",
-    "trk_data[444]", "trk_data[445]", "trk_data[446]", "trk_data[447]", "trk_data[501]", "trk_data[502]",
+    "trk_data[444]", "trk_data[445]", "trk_data[446]", "trk_data[447]", "trk_data[502]",
     "trk_data[503]", "trk_data[504]", "trk_data[505]", "trk_data[506]", "trk_data[507]", "trk_data[508]",
     "trk_data[509]", "trk_data[510]", "trk_data[511]"
 ]
