@@ -69,7 +69,8 @@
       "+test=errors",
       "+test=minor",
       "+test=mixed",
-      "+test=handover"
+      "+test=handover",
+      "+test=fake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,6 @@ STATUS_BITS = 33
 BINS = 8
 RANKED_BITS = 77
 FAKE_BIT = 53
-RELEASES = ("1.0", "1.1")
 
 
 def jets_per_tile(path=None):
@@ -45,7 +44,7 @@ def signed(value, width):
 # words
 
 def pack_track(pt, eta, phi, d0, quality, reserved=0, fake=0):
-    """reserved fills bits 63 to 53, the field that release 1.0 reserves, and fake sets bit 53"""
+    """reserved fills bits 63 to 53, whose lowest is the fake flag, and fake sets bit 53"""
     return ((pt & 0x3FFF)
             | (eta & 0xFFF) << 14
             | (phi & 0x7FF) << 26
@@ -158,23 +157,14 @@ def classify(track, config):
     return prompt, displaced
 
 
-def check_release(release):
-    if release not in RELEASES:
-        raise ValueError(f"unknown release {release!r}, known are {', '.join(RELEASES)}")
-    return release
+def track_used(valid, word, config):
+    return valid and field(word, 49, 4) >= config["quality_min"] and not field(word, FAKE_BIT, 1)
 
 
-def track_used(valid, word, config, release="1.0"):
-    if not valid or field(word, 49, 4) < config["quality_min"]:
-        return False
-    return release == "1.0" or not field(word, FAKE_BIT, 1)
-
-
-def jet_sums(tracks, jet, config, release="1.0"):
-    check_release(release)
+def jet_sums(tracks, jet, config):
     n_prompt = n_displaced = prompt_pt = displaced_pt = 0
     for valid, word in tracks:
-        if not track_used(valid, word, config, release):
+        if not track_used(valid, word, config):
             continue
         track = unpack_track(word)
         deta = track["eta"] - jet["eta"]
@@ -199,12 +189,12 @@ def jet_passes(jet, sums, config):
             and prompt_pt * config["veto_den"] <= config["veto_num"] * jet["pt"])
 
 
-def crossing_result(tracks, jets, config, release="1.0"):
+def crossing_result(tracks, jets, config):
     """tracks: (valid, word) for every beat and lane; jets: the 8J jet words of the burst"""
     passing = []
     for index, word in enumerate(jets):
         jet = unpack_jet(word)
-        sums = jet_sums(tracks, jet, config, release)
+        sums = jet_sums(tracks, jet, config)
         if jet_passes(jet, sums, config):
             passing.append((jet["pt"], index, pack_ranked(index, jet, sums[1], sums[0], sums[3])))
     passing.sort(key=lambda entry: (-entry[0], entry[1]))
@@ -259,9 +249,8 @@ class Burst:
 
 
 class Core:
-    def __init__(self, jets_per_tile, release="1.0"):
+    def __init__(self, jets_per_tile):
         self.jets_per_tile = jets_per_tile
-        self.release = check_release(release)
         self.burst_beats = 2 * jets_per_tile
         self.held = True
         self.active_from = None
@@ -302,7 +291,7 @@ class Core:
         output = (0, 0, 0)
         burst = self.results.pop(n, None)
         if burst is not None and burst.crossing.state == "done" and not burst.dropped:
-            data = crossing_result(beat_tracks(burst.crossing.beats), burst.jets, burst.config, self.release)
+            data = crossing_result(beat_tracks(burst.crossing.beats), burst.jets, burst.config)
             output = (1, burst.bx, data)
 
         if n < self.active_from:
@@ -424,9 +413,8 @@ class Ring:
 # a reset or another update fall inside the window where the real copy may happen is refused.
 class Block:
 
-    def __init__(self, jets_per_tile, period_ps, cfg_period_ps, cfg_phase_ps, release="1.0"):
+    def __init__(self, jets_per_tile, period_ps, cfg_period_ps, cfg_phase_ps):
         self.jets_per_tile = jets_per_tile
-        self.release = check_release(release)
         self.period = period_ps
         self.cfg_period = cfg_period_ps
         self.cfg_phase = cfg_phase_ps
@@ -442,7 +430,7 @@ class Block:
         return [self.cfg_phase + k * self.cfg_period for k in range(count)]
 
     def run(self, clk_inputs, cfg_inputs):
-        core = Core(self.jets_per_tile, self.release)
+        core = Core(self.jets_per_tile)
         ring = Ring()
         clk_time = self.clk_times(clk_inputs)
         cfg_time = self.cfg_times(len(cfg_inputs))

@@ -12,7 +12,6 @@ CFG_PHASE_PS = 3217
 FIRST_CHECKED_EDGE = 3
 FIRST_CHECKED_CFG_EDGE = 2
 CASES_DIR = os.environ.get("DJT_CASES_DIR", os.path.join(m.ROOT, "tests", "cases"))
-RELEASE_FOLDERS = {"1.0": "", "1.1": "release_1_1"}
 
 J = m.jets_per_tile()
 JETS = 8 * J
@@ -35,7 +34,6 @@ class Scenario:
         self.steps = set()
         self.witness = 0
         self.judged_if_later = set()
-        self.release = "1.0"
 
     # clk domain
 
@@ -134,8 +132,7 @@ class Scenario:
 
     # finish
 
-    def finish(self, release="1.0"):
-        self.release = release
+    def finish(self):
         last = self.time(len(self.clk))
         while self.cfg_time(len(self.cfg)) < last + CFG_PERIOD_PS:
             self.cfg_edge(len(self.cfg) + 1)
@@ -151,13 +148,13 @@ class Scenario:
         for k, entry in enumerate(self.cfg, 1):
             if not entry.shift:
                 entry.cfg_in = self.rng.getrandbits(1)
-        block = m.Block(J, PERIOD_PS, CFG_PERIOD_PS, CFG_PHASE_PS, release)
+        block = m.Block(J, PERIOD_PS, CFG_PERIOD_PS, CFG_PHASE_PS)
         self.model = block.run(self.clk, self.cfg)
         split = {}
         for burst in self.model["core"].accepted:
             if burst.first in self.either:
                 tracks, jets, before, after = self.either[burst.first]
-                split[burst.read] = tuple(m.crossing_result(tracks, jets, config, release) for config in (before, after))
+                split[burst.read] = tuple(m.crossing_result(tracks, jets, config) for config in (before, after))
         self.either_results = {read + m.LATENCY: pair for read, pair in split.items()}
         allowed = [f"read start at edge {read} " for read in split] + [f"drop counted at edge {n} " for n in self.steps]
         problems = [text for text in self.model["problems"] if not any(text.startswith(head) for head in allowed)]
@@ -592,7 +589,7 @@ def tile_crossing(rng, winners, decisive=None, shift=(0, 0)):
     for i in winners:
         eta, phi = spots[i]
         words.append(m.pack_track(rng.randint(10, 300), eta + rng.randint(-100, 100), phi + rng.randint(-100, 100),
-                                  rng.choice([100, -300, 900]), rng.randint(1, 15), rng.getrandbits(11)))
+                                  rng.choice([100, -300, 900]), rng.randint(1, 15), rng.getrandbits(10) << 1))
         words.append(m.pack_track(rng.randint(1, 50), eta + 5, phi, 3, 1))
         last = m.pack_track(rng.randint(10, 300), eta - 7, phi + 9, -150, 2)
         if decisive is None:
@@ -841,7 +838,7 @@ def run_minor():
     return sc
 
 
-def split_crossing(rng, before, after, release="1.0"):
+def split_crossing(rng, before, after):
     """a crossing with a third result when its tracks are classified under the earlier settings and cut under the later"""
     mixed = dict(before)
     for name in ("fraction_num", "fraction_den", "min_displaced", "veto_num", "veto_den"):
@@ -850,7 +847,7 @@ def split_crossing(rng, before, after, release="1.0"):
         jets = random_jets(rng, pt_low=200, pt_high=4000)
         beats = random_crossing(rng, before, jets)
         tracks = m.beat_tracks(beats)
-        results = [m.crossing_result(tracks, jets, config, release) for config in (before, after, mixed)]
+        results = [m.crossing_result(tracks, jets, config) for config in (before, after, mixed)]
         if len(set(results)) == 3:
             return beats, jets
     raise SystemExit("no crossing tells the mixed settings apart")
@@ -971,7 +968,7 @@ def boundary_crossing(rng, points, targets):
                 offset = rng.choice(fitting)
             d0 = rng.randint(0, 24) if rng.random() < 0.5 else rng.randint(64, 2047)
             lanes.append(m.pack_track(rng.randint(1, 255), spot[0] + offset[0], spot[1] + offset[1],
-                                      rng.choice([d0, -d0]), rng.randint(1, 15), rng.getrandbits(11)))
+                                      rng.choice([d0, -d0]), rng.randint(1, 15), rng.getrandbits(10) << 1))
         beats.append((0xFF, tuple(lanes)))
     return beats, jets
 
@@ -1052,7 +1049,7 @@ def run_mixed():
     return sc
 
 
-# fake flag, release 1.1
+# fake flag
 
 # (fake, inside a cone, passing the quality cut, lane valid)
 FLAG_KINDS = [(1, 1, 1, 1), (1, 1, 0, 1), (1, 0, 1, 1), (1, 0, 0, 1),
@@ -1122,16 +1119,20 @@ def flag_crossing(rng, config, turn):
     return beats, jets
 
 
+def flags_cleared(beats):
+    return [(mask, tuple(lane & ~(1 << m.FAKE_BIT) for lane in lanes)) for mask, lanes in beats]
+
+
 def flag_sensitive(beats, jets, config):
     """(beat, lane, fake) of the tracks of beats 0 and 27 whose flag alone changes the result"""
-    result = m.crossing_result(m.beat_tracks(beats), jets, config, "1.1")
+    result = m.crossing_result(m.beat_tracks(beats), jets, config)
     found = set()
     for b in (0, m.BEATS - 1):
         mask, lanes = beats[b]
         for k in range(m.LANES):
             flipped = list(beats)
             flipped[b] = (mask, lanes[:k] + (lanes[k] ^ 1 << m.FAKE_BIT,) + lanes[k + 1:])
-            if m.crossing_result(m.beat_tracks(flipped), jets, config, "1.1") != result:
+            if m.crossing_result(m.beat_tracks(flipped), jets, config) != result:
                 found.add((b, k, lanes[k] >> m.FAKE_BIT & 1))
     return found
 
@@ -1155,8 +1156,8 @@ def run_fake():
         beats, jets = flag_crossing(rng, before, i)
         tracks = m.beat_tracks(beats)
         assert passing_jets(beats, jets, before) == 4
-        assert sum(r["valid"] for r in m.ranked_list(m.crossing_result(tracks, jets, before, "1.1"))) == 4
-        assert m.crossing_result(tracks, jets, before, "1.1") != m.crossing_result(tracks, jets, before, "1.0")
+        assert sum(r["valid"] for r in m.ranked_list(m.crossing_result(tracks, jets, before))) == 4
+        assert m.crossing_result(tracks, jets, before) != m.crossing_result(m.beat_tracks(flags_cleared(beats)), jets, before)
         sensitive |= flag_sensitive(beats, jets, before)
         sc.crossing(starts[i], i % 8, beats)
         sc.burst(starts[i], i % 8, jets)
@@ -1173,7 +1174,7 @@ def run_fake():
     for i in range(directed, count):
         read = sc.time(starts[i] + TO_READ)
         if low - 2 * m.BEATS * PERIOD_PS <= read <= high:
-            beats, jets = split_crossing(rng, before, after, "1.1")
+            beats, jets = split_crossing(rng, before, after)
             if read >= low:
                 sc.either[starts[i]] = (m.beat_tracks(beats), jets, before, after)
         else:
@@ -1189,8 +1190,7 @@ def run_fake():
 
 
 RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed,
-        run_handover]
-RELEASE_RUNS = {"1.0": [], "1.1": [run_fake]}
+        run_handover, run_fake]
 
 
 # files
@@ -1200,10 +1200,9 @@ def hex_lines(values, width):
     return [format(value, f"0{digits}x") for value in values]
 
 
-def write(folder, release, name, lines):
-    command = "model/gen_cases.py" + ("" if release == "1.0" else f" --release {release}")
+def write(folder, name, lines):
     with open(os.path.join(folder, name), "w") as handle:
-        handle.write(f"// generated by {command} from the reference model, do not edit\n")
+        handle.write("// generated by model/gen_cases.py from the reference model, do not edit\n")
         handle.write("\n".join(lines) + "\n")
 
 
@@ -1237,7 +1236,7 @@ def emit(sc, folder):
                          | out << 4 | int(k >= FIRST_CHECKED_CFG_EDGE) << 5 | int(k in sc.judged_if_later) << 6)
     results = sc.results()
 
-    # A witness whose two results agree under this release cannot tell the copy's place.
+    # A witness whose two results agree cannot tell the copy's place.
     split = {n for n, _, _, alternative in results if alternative is not None}
     witness = sc.witness if sc.witness in split else 0
     if sc.witness and not witness:
@@ -1266,7 +1265,7 @@ def emit(sc, folder):
              "res": hex_lines(result_words, 344) or ["0" * 86], "trk": hex_lines(track_words, 520),
              "jet": hex_lines(jet_words, 160)}
     for kind, lines in files.items():
-        write(folder, sc.release, f"{sc.name}.{kind}.hex", lines)
+        write(folder, f"{sc.name}.{kind}.hex", lines)
     accepted = len(model["core"].accepted)
     drops = sum(1 for kind, _, _ in model["core"].events if kind == "drop")
     bads = sum(1 for kind, _, _ in model["core"].events if kind == "bad")
@@ -1277,18 +1276,16 @@ def emit(sc, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the testbench cases of one release.")
-    parser.add_argument("--release", choices=sorted(RELEASE_FOLDERS), default="1.0")
+    parser = argparse.ArgumentParser(description="Writes the testbench cases.")
     parser.add_argument("runs", nargs="*", help="runs to write, all if none")
     options = parser.parse_args()
-    folder = os.path.join(CASES_DIR, RELEASE_FOLDERS[options.release])
-    os.makedirs(folder, exist_ok=True)
-    for run in RUNS + RELEASE_RUNS[options.release]:
+    os.makedirs(CASES_DIR, exist_ok=True)
+    for run in RUNS:
         sc = run()
         if options.runs and sc.name not in options.runs:
             continue
-        sc.finish(options.release)
-        emit(sc, folder)
+        sc.finish()
+        emit(sc, CASES_DIR)
 
 
 if __name__ == "__main__":

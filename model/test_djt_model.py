@@ -151,7 +151,7 @@ def fake_track_is_not_used():
     displaced = m.pack_track(300, 10, 100, 100, 1, fake=1)
     prompt = m.pack_track(40, -10, 90, 3, 5, fake=1)
     assert displaced >> 53 == 1 and prompt >> 53 == 1
-    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config, "1.1") == (0, 0, 0, 0)
+    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config) == (0, 0, 0, 0)
 
 
 @case
@@ -160,7 +160,7 @@ def clear_fake_flag_counts():
     jet = m.unpack_jet(m.pack_jet(1000, 0, 100))
     displaced = m.pack_track(300, 10, 100, 100, 1)
     prompt = m.pack_track(40, -10, 90, 3, 5)
-    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config, "1.1") == (1, 1, 40, 300)
+    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config) == (1, 1, 40, 300)
 
 
 @case
@@ -170,18 +170,17 @@ def bits_54_to_63_ignored():
     displaced = m.pack_track(300, 10, 100, 100, 1, reserved=0x7FE)
     prompt = m.pack_track(40, -10, 90, 3, 5, reserved=0x7FE)
     assert displaced >> 53 == 0x7FE
-    for release in ("1.0", "1.1"):
-        assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config, release) == (1, 1, 40, 300)
+    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config) == (1, 1, 40, 300)
 
 
 @case
-def release_1_0_ignores_bit_53():
+def bit_53_alone_decides():
     config = m.default_config()
     jet = m.unpack_jet(m.pack_jet(1000, 0, 100))
-    displaced = m.pack_track(300, 10, 100, 100, 1, fake=1)
+    displaced = m.pack_track(300, 10, 100, 100, 1, reserved=0x7FE, fake=1)
     prompt = m.pack_track(40, -10, 90, 3, 5, reserved=0x7FF)
-    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config) == (1, 1, 40, 300)
-    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config, "1.0") == (1, 1, 40, 300)
+    assert displaced >> 53 == 0x7FF
+    assert m.jet_sums(crossing_tracks([displaced, prompt]), jet, config) == (0, 0, 0, 0)
 
 
 @case
@@ -190,8 +189,7 @@ def fake_track_below_quality():
     config["quality_min"] = 4
     jet = m.unpack_jet(m.pack_jet(1000, 0, 100))
     tracks = crossing_tracks([m.pack_track(300, 10, 100, 100, 3, fake=1), m.pack_track(200, 0, 100, 90, 3)])
-    for release in ("1.0", "1.1"):
-        assert m.jet_sums(tracks, jet, config, release) == (0, 0, 0, 0)
+    assert m.jet_sums(tracks, jet, config) == (0, 0, 0, 0)
 
 
 @case
@@ -202,24 +200,12 @@ def fake_track_changes_the_ranked_word():
                               m.pack_track(200, -10, 110, -70, 2),
                               m.pack_track(150, 5, 95, 80, 7, fake=1),
                               m.pack_track(20, 0, 90, 3, 1, fake=1)])
-    later = m.ranked_list(m.crossing_result(tracks, jets, config, "1.1"))[0]
-    assert (later["n_displaced"], later["n_prompt"], later["displaced_pt"]) == (2, 0, 500)
-    earlier = m.ranked_list(m.crossing_result(tracks, jets, config, "1.0"))[0]
-    assert (earlier["n_displaced"], earlier["n_prompt"], earlier["displaced_pt"]) == (3, 1, 650)
+    rank = m.ranked_list(m.crossing_result(tracks, jets, config))[0]
+    assert (rank["n_displaced"], rank["n_prompt"], rank["displaced_pt"]) == (2, 0, 500)
 
 
-@case
-def unknown_release_refused():
-    for release in ("1.2", "1", 1.1):
-        try:
-            m.Core(J, release)
-        except ValueError:
-            continue
-        raise AssertionError(f"release {release!r} accepted")
-
-
-def core_edges(events, count, release="1.0"):
-    core = m.Core(J, release)
+def core_edges(events, count):
+    core = m.Core(J)
     outputs = []
     for n in range(1, count + 1):
         inputs = m.ClkIn()
@@ -298,14 +284,11 @@ def core_leaves_out_fake_tracks():
     events = {40: [start_crossing(3), start_burst(3), track_beat(0x03, [clean, fake]),
                    jet_beat([m.pack_jet(1000, 0, 100)])],
               41: [track_beat(0x01, [clean])]}
-    seen = {}
-    for release in ("1.0", "1.1"):
-        _, outputs = core_edges(events, 200, release)
-        valid = [out for out in outputs if out[0]]
-        assert len(valid) == 1 and valid[0][1] == 3
-        seen[release] = m.ranked_list(valid[0][2])[0]
-    assert (seen["1.0"]["n_displaced"], seen["1.0"]["displaced_pt"]) == (3, 800)
-    assert (seen["1.1"]["n_displaced"], seen["1.1"]["displaced_pt"]) == (2, 600)
+    _, outputs = core_edges(events, 200)
+    valid = [out for out in outputs if out[0]]
+    assert len(valid) == 1 and valid[0][1] == 3
+    rank = m.ranked_list(valid[0][2])[0]
+    assert (rank["n_displaced"], rank["displaced_pt"]) == (2, 600)
 
 
 @case

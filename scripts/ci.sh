@@ -32,10 +32,10 @@ same_cases() {
 
 cases_current() {
     local fresh=$out/cases
+    rm -rf "$fresh"
     mkdir -p "$fresh"
     DJT_CASES_DIR=$fresh python3 model/gen_cases.py || return 1
-    DJT_CASES_DIR=$fresh python3 model/gen_cases.py --release 1.1 || return 1
-    same_cases "$fresh" tests/cases && same_cases "$fresh/release_1_1" tests/cases/release_1_1
+    same_cases "$fresh" tests/cases
 }
 
 tile_flow() {
