@@ -279,9 +279,12 @@ class Core:
             self.bad_count = min(self.bad_count + 1, COUNTER_MAX)
         self.events.append((kind, edge, edge + 12 if until is None else until))
 
-    def edge(self, n, inputs):
+    def edge(self, n, inputs, kept=False):
         if not inputs.rst_n:
+            shadow = self.shadow
             self._clear()
+            if kept:
+                self.shadow = shadow
             self.held = True
             return (0, 0, 0)
         if self.held:
@@ -409,8 +412,13 @@ class Ring:
 
 # both domains on one timeline
 
-# The handshake is placed at a nominal edge. Stimulus that lets a read start, a counter change,
-# a reset or another update fall inside the window where the real copy may happen is refused.
+# The handshake is placed at nominal edges. The core copies at the first clk edge three clk periods after
+# the accepting cfg_clk edge A, or at its first edge out of reset after that, and the ring lowers its request
+# at the first cfg_clk edge two cfg_clk periods after the copy, which is A + 3 at the block's clocks. A core
+# reset that begins after the copy and before the ring lowers its request keeps the copied settings. Stimulus
+# whose outcome depends on where the synchronisers really put these edges is refused: a read start, a counter
+# change or another update inside the window, and a core reset that begins within two clk edges of the copy,
+# less than a clk period before the ring lowers its request, or later in the window.
 class Block:
 
     def __init__(self, jets_per_tile, period_ps, cfg_period_ps, cfg_phase_ps):
@@ -437,13 +445,18 @@ class Block:
         outputs, cfg_out, handshakes, problems = [], [], [], []
         pending = None
         ack = None
+        keeping = False
         quiet_until = 0
         i = j = 0
         while i < len(clk_inputs) or j < len(cfg_inputs):
             take_clk = j >= len(cfg_inputs) or (i < len(clk_inputs) and clk_time[i] < cfg_time[j])
             if take_clk:
                 n = i + 1
-                outputs.append(core.edge(n, clk_inputs[i]))
+                if clk_inputs[i].rst_n:
+                    keeping = False
+                elif i == 0 or clk_inputs[i - 1].rst_n:
+                    keeping = ack is not None
+                outputs.append(core.edge(n, clk_inputs[i], keeping))
                 if pending is not None and clk_time[i] >= pending["time"] + 3 * self.period and core.active(n) \
                         and clk_inputs[i].rst_n:
                     before = dict(core.shadow)
@@ -456,11 +469,14 @@ class Block:
             else:
                 k = j + 1
                 if ack is not None and cfg_time[j] >= ack["copy_time"] + 2 * self.cfg_period:
+                    ack["lowered_time"] = cfg_time[j]
                     ring.held = ack["snapshot"][0] | ack["snapshot"][1] << 16
                     ring.busy_until = max(ack["edge"] + 8, k + 4)
                     ack = None
                 previous = handshakes[-1]["edge"] if handshakes else None
                 outcome = ring.edge(k, cfg_inputs[j])
+                if outcome == "reset" and keeping:
+                    problems.append(f"ring reset at cfg edge {k} while a core reset keeps an update")
                 if outcome == "reset" and ack is not None and pending is None:
                     # the copy is already done, so the reset only withdraws the request
                     ack["withdrawn"] = k
@@ -519,24 +535,29 @@ class Block:
                 for k, inputs in enumerate(cfg_inputs, 1):
                     if inputs.update and shake["time"] < cfg_time[k - 1] <= quiet:
                         problems.append(f"update at cfg edge {k} before the acknowledge of cfg edge {shake['edge']} ends")
-            was_held = not core_active_at(clk_inputs, shake["time"], clk_time)
-            if not was_held and any(not clk_inputs[n - 1].rst_n for n in range(first, last + 1)):
-                problems.append(f"core reset inside the update window of cfg edge {shake['edge']}")
+            inside = any(low <= when <= high for _, when in reads)
+            problems += self._check_resets(shake, clk_inputs, clk_time, first, last, inside)
             for kind, start, stop in core.events:
                 if start <= last and stop >= first:
                     problems.append(f"{kind} counted at edge {start} inside the update window of cfg edge {shake['edge']}")
         return problems
 
+    def _check_resets(self, shake, clk_inputs, clk_time, first, last, reads_inside):
+        problems = []
+        nominal = next(n for n, t in enumerate(clk_time, 1) if t >= shake["time"] + 3 * self.period)
+        starts = [n for n in range(max(first, 2), last + 1) if not clk_inputs[n - 1].rst_n and clk_inputs[n - 2].rst_n]
+        for n in starts:
+            where = f"core reset at edge {n} inside the update window of cfg edge {shake['edge']}"
 
-def core_active_at(clk_inputs, time, clk_time):
-    """true when the core is out of reset and past its hold at this time"""
-    release = None
-    for n, inputs in enumerate(clk_inputs, 1):
-        if clk_time[n - 1] > time:
-            break
-        if not inputs.rst_n:
-            release = None
-        elif release is None:
-            release = n
-    last = max([n for n, t in enumerate(clk_time, 1) if t <= time] or [0])
-    return release is not None and last >= release + RESET_HOLD
+            # the reset input falls half a clk period before the edge that samples it
+            asserted = clk_time[n - 1] - self.period / 2
+            if shake.get("withdrawn") is not None:
+                problems.append(f"{where}, whose request a ring reset withdrew")
+            elif reads_inside:
+                problems.append(f"{where}, which also holds a read start")
+            elif abs(n - nominal) <= 2 or abs(n - shake["copy_edge"]) <= 2:
+                problems.append(f"{where}, next to the copy")
+            elif n > shake["copy_edge"] and asserted >= shake.get("lowered_time", clk_time[-1]) - self.period:
+                problems.append(f"{where}, after the ring may have lowered its request")
+        return problems
+

@@ -347,6 +347,62 @@ def stopped_clk_refused_when_the_copy_shows():
     assert any("clk pauses" in problem for problem in result["problems"]), result["problems"]
 
 
+def reset_in_handshake(start, length):
+    block = m.Block(J, 893, 10000, 3217)
+    clk = [m.ClkIn() for _ in range(400)]
+    for n in range(4):
+        clk[n].rst_n = 0
+    clk[49].jet_first = 1
+    for n in range(start, start + length):
+        clk[n - 1].rst_n = 0
+    cfg = [m.CfgIn() for _ in range(40)]
+    cfg[0].rst_n = cfg[1].rst_n = 0
+    cfg[4].shift = 1
+    cfg[4].cfg_in = 1
+    cfg[9].update = 1
+    return block.run(clk, cfg)
+
+
+def settings_of(result):
+    return m.ring_to_config(result["handshakes"][0]["holding"] << m.STATUS_BITS)
+
+
+@case
+def handshake_timing():
+    result = reset_in_handshake(300, 0)
+    shake = result["handshakes"][0]
+    assert (shake["edge"], shake["copy_edge"], shake["lowered_time"]) == (10, 108, 123217), shake
+    assert settings_of(result) != m.default_config() and result["core"].shadow == settings_of(result)
+    assert shake["snapshot"] == (1, 0) and not result["problems"], result["problems"]
+
+
+@case
+def reset_after_copy_keeps_the_update():
+    for start, length in ((121, 60), (113, 4), (137, 3)):
+        result = reset_in_handshake(start, length)
+        assert not result["problems"], (start, result["problems"])
+        assert result["core"].shadow == settings_of(result), start
+        assert result["handshakes"][0]["snapshot"] == (1, 0) and result["ring"].held == 1, start
+        assert result["core"].drop_count == 0
+
+
+@case
+def reset_before_copy_copies_after_it():
+    result = reset_in_handshake(104, 4)
+    shake = result["handshakes"][0]
+    assert not result["problems"], result["problems"]
+    assert shake["copy_edge"] == 108 + m.RESET_HOLD and shake["snapshot"] == (0, 0)
+    assert result["core"].shadow == settings_of(result)
+
+
+@case
+def reset_with_an_open_outcome_refused():
+    for start, says in ((106, "next to the copy"), (110, "next to the copy"),
+                        (138, "may have lowered"), (160, "may have lowered")):
+        result = reset_in_handshake(start, 4)
+        assert any(says in problem for problem in result["problems"]), (start, result["problems"])
+
+
 passed = failed = 0
 for function in cases:
     try:
