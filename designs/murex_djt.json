@@ -70,7 +70,8 @@
       "+test=minor",
       "+test=mixed",
       "+test=handover",
-      "+test=fake"
+      "+test=fake",
+      "+test=handshake_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,7 @@ class Scenario:
         self.steps = set()
         self.witness = 0
         self.judged_if_later = set()
+        self.snapshots = None
 
     # clk domain
 
@@ -160,6 +161,9 @@ class Scenario:
         problems = [text for text in self.model["problems"] if not any(text.startswith(head) for head in allowed)]
         if problems:
             raise SystemExit(f"{self.name}: " + "; ".join(problems[:6]))
+        taken = [shake.get("snapshot") for shake in self.model["handshakes"]]
+        if self.snapshots is not None and taken != self.snapshots:
+            raise SystemExit(f"{self.name}: snapshots {taken}, meant {self.snapshots}")
         return self.model
 
     def results(self):
@@ -1189,8 +1193,110 @@ def run_fake():
     return sc
 
 
+# core reset inside an update handshake
+
+# (|d0|, quality) of the tracks on each of four jets, and the settings that let all four pass
+LOOSE_CUTS = [[(100, 3), (120, 5)], [(300, 2), (90, 1)], [(150, 4)], [(200, 6), (110, 0)]]
+LOW_THRESHOLDS = [[(100, 3), (70, 2)], [(400, 1), (80, 7)], [(50, 3), (45, 2)], [(60, 4), (41, 9)]]
+
+
+def loose_cuts():
+    settings = m.default_config()
+    settings.update(min_displaced=1, quality_min=0)
+    return settings
+
+
+def low_thresholds():
+    settings = m.default_config()
+    settings["prompt_d0"] = [10] * m.BINS
+    settings["displaced_d0"] = [40] * m.BINS
+    return settings
+
+
+def rank_crossing(rng, groups):
+    """four valid jets far apart with the tracks of groups on them, far tracks elsewhere"""
+    jets = [m.pack_jet(rng.randint(100, 65535), rng.randint(-2000, 2000), rng.randint(0, 2047), 0)
+            for _ in range(JETS)]
+    words = []
+    for target, eta, pt, group in zip(rng.sample(range(JETS), 4), (-1200, -400, 400, 1200),
+                                      rng.sample(range(2000, 65536), 4), groups):
+        phi = rng.randint(300, 1700)
+        jets[target] = m.pack_jet(pt, eta, phi)
+        for d0, quality in group:
+            words.append(m.pack_track(rng.randint(1, 500), eta + rng.randint(-40, 40), phi + rng.randint(-40, 40),
+                                      rng.choice([d0, -d0]), quality))
+    return place(rng, words, {}), jets
+
+
+def valid_ranks(beats, jets, config):
+    return sum(r["valid"] for r in m.ranked_list(m.crossing_result(m.beat_tracks(beats), jets, config)))
+
+
+def count_up(sc, n, drops, bads, tags):
+    """jet_first with no crossing of its tag, crossings closed early, then a whole one"""
+    for i in range(drops):
+        sc.jet_pulse(n + 3 * i, tags[0])
+    n += 3 * drops + 2
+    for i in range(bads):
+        sc.crossing(n, tags[1 + i % 2], random_crossing(sc.rng, m.default_config(), []), length=9 + 3 * i)
+        n += 9 + 3 * i
+    sc.crossing(n, tags[3], random_crossing(sc.rng, m.default_config(), []))
+    return n + m.BEATS
+
+
+def run_handshake_reset():
+    sc = Scenario("handshake_reset", 111)
+    start, k = start_traffic(sc)
+    rng = sc.rng
+    defaults = m.default_config()
+    first, second = loose_cuts(), low_thresholds()
+    crossings = []
+    for groups, own, other in ((LOOSE_CUTS, first, second), (LOW_THRESHOLDS, second, first)):
+        beats, jets = rank_crossing(rng, groups)
+        assert [valid_ranks(beats, jets, config) for config in (own, defaults, other)] == [4, 2, 2]
+        crossings.append((beats, jets))
+    loaded = sc.load(k + 1, first)
+    n = count_up(sc, start + 2, 3, 1, [4, 5, 6, 7])
+    n = pause_until_cfg(sc, n + 8, loaded)
+
+    # a long reset from between A + 1 and A + 2, after the copy
+    k = sc.cfg_for_clk(n + 2)
+    sc.update(k)
+    first_reset = sc.clk_for_cfg(k + 1) + 4
+    assert sc.cfg_time(k + 1) < sc.time(first_reset) - HALF_PS < sc.cfg_time(k + 2)
+    release = sc.core_reset(first_reset, 60)
+    loaded = sc.load(k + 1, second)
+    s = max(release + m.RESET_HOLD, sc.clk_for_cfg(k + 9)) + 2
+    sc.crossing(s, 1, crossings[0][0])
+    sc.burst(s, 1, crossings[0][1])
+    n = count_up(sc, s + TO_RESULT + 4, 5, 2, [5, 6, 7, 2])
+    n = pause_until_cfg(sc, n + 8, loaded)
+
+    # A short reset four edges after the copy, well before the ring can see the acknowledge. The shifts that
+    # follow the update read out the status held from the first reset's handshake.
+    k = sc.cfg_for_clk(n + 2)
+    sc.update(k)
+    copy = sc.edge_after(sc.cfg_time(k) + 3 * PERIOD_PS - 1)
+    second_reset = copy + 4
+    assert sc.time(second_reset) < sc.cfg_time(k + 1)
+    release = sc.core_reset(second_reset, 4)
+    loaded = sc.load(k + 1, second)
+    s = max(release + m.RESET_HOLD, sc.clk_for_cfg(k + 9)) + 2
+    sc.crossing(s, 3, crossings[1][0])
+    sc.burst(s, 3, crossings[1][1])
+    n = pause_until_cfg(sc, s + TO_RESULT + 4, loaded)
+
+    # status held from the second reset's handshake
+    k = sc.cfg_for_clk(n + 2)
+    sc.update(k)
+    sc.shift_in(k + 1, [rng.getrandbits(1) for _ in range(m.STATUS_BITS)])
+    sc.edge(sc.clk_for_cfg(k + 12) + 4)
+    sc.snapshots = [(3, 1), (5, 2), (0, 0)]
+    return sc
+
+
 RUNS = [run_workload, run_core_reset, run_ring_reset, run_ring, run_gap, run_tiles, run_errors, run_minor, run_mixed,
-        run_handover, run_fake]
+        run_handover, run_fake, run_handshake_reset]
 
 
 # files
