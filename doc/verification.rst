@@ -21,7 +21,7 @@ Reference model
    * - ``Block``
      - Both domains on one timeline, joined by the update handshake.
 
-The manual bounds the handshake but does not fix its edges, so the model places the core's copy at a nominal edge and the generator refuses any stimulus whose outcome would depend on where in the bound the copy falls. For an update accepted at ``cfg_clk`` edge ``k``, the window runs from one ``clk`` period before edge ``k`` to eight ``cfg_clk`` periods after the copy. If the core is in reset at edge ``k``, the copy is taken at ``E + 34``. The rules are:
+The manual bounds the handshake but does not fix its edges, so the model places them at nominal edges and the generator refuses any stimulus whose outcome would depend on where in the bound they fall. For an update accepted at ``cfg_clk`` edge ``k``, the core copies at the first ``clk`` edge three ``clk`` periods after edge ``k``, or at ``E + 34`` if it is in reset or in its hold then. The ring lowers its request at the first ``cfg_clk`` edge two ``cfg_clk`` periods after the copy, which is ``k + 3`` at the block's clocks, and loads the snapshot taken at the copy into its held status. The window runs from one ``clk`` period before edge ``k`` to eight ``cfg_clk`` periods after the copy. The rules are:
 
 .. list-table::
    :header-rows: 1
@@ -35,19 +35,21 @@ The manual bounds the handshake but does not fix its edges, so the model places 
      - Never inside the window, so the status snapshot is exact. A drop after an accepted burst is taken to fall anywhere up to its result edge.
    * - Further ``cfg_update``
      - Expected to be lost at ``k + 1`` and ``k + 2``, expected to be accepted from ``k + 8``, never driven at ``k + 3`` to ``k + 7`` with ``cfg_shift`` low.
-   * - Core or ring reset, stopped ``clk``
-     - Never inside the window, except a core reset that was already asserted at edge ``k`` and a ring reset from edge ``k + 1``. The core has copied the holding register well before ``k + 1``, so such a ring reset only withdraws the request, and no update follows it for 12 edges. After such a ring reset ``clk`` may also stop inside the window when the holding register equals the shadow registers, because the copy then cannot show. No update follows within 8 ``cfg_clk`` periods of the restart.
+   * - Core reset
+     - A core reset that begins at least three ``clk`` edges before the copy delays the copy to ``E + 34``, and the held status is the counters after the reset. One that begins at least three ``clk`` edges after the copy and more than one ``clk`` period before the ring lowers its request keeps the copied settings through the reset, and the held status is the counters at the copy. Any other core reset that begins inside the window is refused, as is one in a window that also holds a read start or whose request a ring reset withdrew.
+   * - Ring reset, stopped ``clk``
+     - Never inside the window, except a ring reset from edge ``k + 1``. The core has copied the holding register well before ``k + 1``, so such a ring reset only withdraws the request, and no update follows it for 12 edges. After such a ring reset ``clk`` may also stop inside the window when the holding register equals the shadow registers, because the copy then cannot show. No update follows within 8 ``cfg_clk`` periods of the restart. A ring reset while a core reset keeps an update is refused.
 
-The release is a setting of the model. ``jet_sums``, ``crossing_result``, ``Core`` and ``Block`` take ``release``, which is ``"1.0"`` unless given. Under ``"1.1"`` a track whose fake flag is set is not used, and under ``"1.0"`` bit 53 of the track word is ignored with the other reserved bits (interface manual, section Words).
+A track whose fake flag (bit 53) is set is not used, and bits 54 to 63 are ignored (interface manual, section Words).
 
-The model checks itself on hand-computed cases with ``python3 model/test_djt_model.py``. Those of the fake flag cover a fake track inside a cone, the same track with its flag clear, bits 54 to 63 under both releases and bit 53 under release 1.0, at the level of a jet's sums, a ranked word and the core's port model.
+The model checks itself on hand-computed cases with ``python3 model/test_djt_model.py``. Those of the fake flag cover a fake track inside a cone, the same track with its flag clear, bits 54 to 63 and bit 53 alone, at the level of a jet's sums, a ranked word and the core's port model. Those of the handshake cover its nominal edges, core resets after the copy that keep the update, one before the copy that delays it, and the refused resets next to the copy and after the ring may have lowered its request.
 
 Cases
 -----
 
 ``python3 model/gen_cases.py`` reads ``DJT_JETS_PER_TILE`` from ``rtl/djt_params.vh`` and writes six files for each run into ``tests/cases``. Seeds are fixed, so the files change only when the generator or ``J`` changes. The cases must be generated again after any change of ``J``, and the testbench fails a run whose files were made for another ``J`` or another ``clk`` period.
 
-``python3 model/gen_cases.py --release 1.1`` writes the cases of release 1.1 into ``tests/cases/release_1_1``. They are the ten runs of release 1.0 with the same stimulus and the results of release 1.1, and the run ``fake``. The stimulus of the ten is built under the rules of release 1.0, and only their expected outputs follow the release. The first line of each file names the command that wrote it. ``DJT_CASES_DIR`` names another folder in place of ``tests/cases``, and CI writes the cases of both releases there and compares them with the committed files byte for byte.
+The first line of each file names the command that wrote it. ``DJT_CASES_DIR`` names another folder in place of ``tests/cases``, and CI writes the cases there and compares them with the committed files byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -68,25 +70,25 @@ Cases
    * - ``RUN.res.hex``
      - Result: ``rjet_data`` at ``[307:0]``, ``rjet_bx`` at ``[310:308]``, edge at ``[343:312]``. ``[311]`` marks a crossing read inside an update window. Its ``rjet_data`` is then that of the earlier settings, and the next line holds the result under the later settings for the same edge.
 
-Outside crossings and bursts the track and jet ports carry random words, tags and valid bits. Bits 63 to 53 of the track words are random in most crossings as well, so under release 1.1 about half of the tracks of the ten runs of release 1.0 are fake.
+Outside crossings and bursts the track and jet ports carry random words, tags and valid bits. Bits 63 to 53 of the track words are random in most crossings as well, so about half of their tracks are fake. The directed tracks of ``tiles``, ``minor``, the cone sweep of ``mixed`` and ``handshake_reset`` have the fake flag clear.
 
-A read start inside an update window is refused in every run but ``handover`` and ``fake``. There the generator computes the result of each crossing read inside the window under both settings, checks that the model's result is one of them, and writes both. If both settings give the same result under the release, that result is written alone and unmarked, and a witness result written that way is given as none.
+A read start inside an update window is refused in every run but ``handover`` and ``fake``. There the generator computes the result of each crossing read inside the window under both settings, checks that the model's result is one of them, and writes both. If both settings give the same result, that result is written alone and unmarked, and a witness result written that way is given as none.
 
 Testbench
 ---------
 
-The testbench runs once for each ``+test=RUN`` and takes the ``clk`` period from ``+period_ns``. For release 1.1 the patch ``eco/fake_flag_tb.patch`` makes it read the cases from ``tests/cases/release_1_1``, and the sign-off configuration of release 1.1 adds the run ``fake`` to the ten of release 1.0. ``cfg_clk`` has a 10 ns period with its first rising edge at 3.217 ns, so its edges never meet those of ``clk``. Inputs change at the falling edge before the rising edge that samples them, and outputs are compared at the falling edge after the rising edge that drives them. Both resets fall just after time zero, so the synchronisers see an asserting edge. Outputs are compared from ``clk`` edge 3 and ``cfg_out`` from ``cfg_clk`` edge 2.
+The testbench runs once for each ``+test=RUN`` and takes the ``clk`` period from ``+period_ns``. ``cfg_clk`` has a 10 ns period with its first rising edge at 3.217 ns, so its edges never meet those of ``clk``. Inputs change at the falling edge before the rising edge that samples them, and outputs are compared at the falling edge after the rising edge that drives them. Both resets fall just after time zero, so the synchronisers see an asserting edge. Outputs are compared from ``clk`` edge 3 and ``cfg_out`` from ``cfg_clk`` edge 2.
 
 A result marked as read inside an update window may match either setting. Once one such result has the later settings, every following marked result must have them as well, so a crossing never mixes the two and the settings never go back. A crossing whose result has the later settings was read after the copy, so a counter step after its read start must be missing from the status snapshot. The run parameters name one such result as the witness, and the ``cfg_out`` checks that depend on it are made only if it has the later settings. Otherwise the run prints how many checks it left out.
 
 When nothing is in flight in the core and no handshake is open, some runs stop ``clk`` while the ring shifts a whole configuration, which keeps them short. The ``ring_reset`` run also stops it inside a handshake that a ring reset has withdrawn. A watchdog ends any run 2 us after its last scheduled edge. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, after at most 20 mismatch reports with edge, expected and seen values.
 
-The runs ``workload`` and, in release 1.1, ``fake`` set the figures flag and print two figures. ``crossing_interval_cycles`` is the mean number of cycles between consecutive results, and the run fails if any burst gives no result. ``latency_cycles`` is the largest number of cycles from a read start, taken as ``jet_first`` edge plus ``2J + 2``, to its result, and the run fails above 64.
+The runs ``workload`` and ``fake`` set the figures flag and print two figures. ``crossing_interval_cycles`` is the mean number of cycles between consecutive results, and the run fails if any burst gives no result. ``latency_cycles`` is the largest number of cycles from a read start, taken as ``jet_first`` edge plus ``2J + 2``, to its result, and the run fails above 64.
 
 Runs
 ----
 
-Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Collision cases are those of the interface manual, section Colliding requests. The ``fake`` run belongs to release 1.1 alone.
+Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Collision cases are those of the interface manual, section Colliding requests.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Coll
    * - ``core_reset``
      - ``rst_n`` while a result is 6 edges from the output, a read is under way and a crossing is being written. ``trk_first`` and ``jet_first`` at ``E``, ``E + 2``, ``E + 20``, ``E + 33`` and both at ``E + 34``. A burst for a tag seen only before the reset. A loaded configuration in use, then a short reset, then a long reset with ``cfg_update`` inside it. Status read after the last reset.
      - No result for dropped crossings, nothing accepted before ``E + 34``, the crossing and burst of ``E + 34`` give their result, the table is empty, defaults after a reset until the next update, the update made during reset applied afterwards, counters cleared.
-     - R7, R8, S2, S5, core reset during an update
+     - R7, R8, S2, S5, core reset before an update
    * - ``ring_reset``
      - ``cfg_rst_n`` twice during traffic, first with ``cfg_update`` and ``cfg_shift`` high while it is low and ``cfg_shift`` at ``F`` and ``F + 1``. The second ring reset follows a core reset and falls between two ``cfg_clk`` edges, with ``cfg_update`` high and ``cfg_shift`` low at the first edge, while the ring holds settings that differ from the shadow registers. A third ring reset on the ``cfg_clk`` edge after an accepted update. A fourth, sampled at one edge, on the edge after an update of the core's own settings with non-zero counters, and ``clk`` stopped so that the acknowledge is still high when the ring leaves reset. Two status reads after it.
      - The core keeps its settings, no request is raised, the ring returns to defaults at the first edge, shifts count from ``F + 2``. The update cut short by the third reset is applied whole. After the fourth the held status reads zero, and the counters appear only after the next update.
@@ -138,13 +140,17 @@ Findings R1 to R14 and cases S1 to S5 are numbered as in the Design review. Coll
      - Configuration never splits a crossing, snapshot taken with the copy
    * - ``fake``
      - 32 back-to-back crossings, each burst at its crossing's first beat, after the later settings of ``handover`` have been loaded into the ring while ``clk`` is stopped. The first eight, under the defaults, have four valid jets far apart that all pass. Each lane of beats 0 and 27 holds the eight kinds of track in turn. They are fake tracks inside a valid jet's cone at or above ``quality_min``, below it, and with the lane valid bit clear, fake tracks outside every cone at or above and below ``quality_min``, and clean tracks inside a cone at or above ``quality_min``, below it, and with the lane valid bit clear. The middle beats mix the same kinds, with three clean displaced tracks for each jet. Then 24 crossings as in ``workload``, with about half of the tracks fake and one update accepted among their reads. The two crossings read just before its window and the four read inside it each give a third result if their tracks are classified under one setting and their jets cut under the other.
-     - Every result word, 28 cycles between results, latency 47, each crossing in the window under one setting and never back. The generator checks that on beat 0 and on beat 27 every lane holds a fake track and a clean track whose flag alone changes a result, and that each of the first eight results differs between the releases.
-     - Fake flag in every lane and on the first and last beat, throughput of release 1.1, configuration never splits a crossing
+     - Every result word, 28 cycles between results, latency 47, each crossing in the window under one setting and never back. The generator checks that on beat 0 and on beat 27 every lane holds a fake track and a clean track whose flag alone changes a result, and that each of the first eight results differs from that of the same crossing with every flag clear.
+     - Fake flag in every lane and on the first and last beat, throughput with fake tracks, configuration never splits a crossing
+   * - ``handshake_reset``
+     - Three drops and a bad crossing, then an update to looser cuts (``min_displaced`` 1, ``quality_min`` 0) with a 60-cycle core reset asserted between the first and second ``cfg_clk`` edges after the accepting edge. Five drops and two bad crossings, then an update to lower thresholds with a 4-cycle core reset four ``clk`` edges after the copy. Each reset is followed by a crossing with four valid jets far apart, whose tracks let two jets pass under the defaults and all four under its update, and by a status read through the next update.
+     - Each crossing with four valid ranks, so the update survived the reset. The held status is the counters at the copy before each reset (3 and 1, then 5 and 2), with ``update_lost`` 0. On the RTL before the handshake was kept through a core reset, the first crossing gives two ranks and both statuses read zero.
+     - Core reset after the copy and before the ring lowers its request
 
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. The tile's modules are tested where they stand in the top, with the mutant in all eight tiles. The runs record r02 lists the survivors of each draw with the reason each one survives, and record r20 those of release 1.1, whose check runs on the patched RTL with the cases of ``tests/cases/release_1_1``.
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic and runs every testbench run against each. The tile's modules are tested where they stand in the top, with the mutant in all eight tiles. The runs record r02 lists the survivors of each draw with the reason each one survives.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +164,10 @@ The sign-off mutation check draws 30 mutants over all modules and 20 in control 
    * - ``djt_tile``
      - 29 of 30
      - 18 of 20
-   * - ``murex_djt``, release 1.1
-     - 29 of 30
-     - 19 of 20
 
 The slot 1 jets of the ``minor`` run catch a stuck bit of a tile's running prompt sum and of its displaced product. The ``handover`` run catches a tile's closing cuts loaded on every beat but the last, the sequencer's settings enable stuck at 1 and the shadow copy repeated while the request is high. The five survivors left change no output of the assembled block. They are a strobe of the tile's merge that equals its chain input in the row, a tile's result load enable at both levels, which only reloads an unchanged closing buffer, the close marker's reset, which the core reset's 32-cycle hold makes redundant, and a feeder's reset value that no tile reads.
 
-In release 1.1 the crossing of ``handover`` that is in flight at the copy, read just before the update window, gives no third result, because some of its tracks are fake. The ``fake`` run catches the sequencer's settings enable stuck at 1 instead. The two survivors of release 1.1 are the result load enable and the feeder's reset value of release 1.0.
+With the fake flag and the kept handshake in the RTL, the top's figures are unchanged. The ``handshake_reset`` run catches the shadow's return to defaults made unconditional in reset and the acknowledge inverted in the keep condition. The two survivors are the result load enable and the feeder's reset value.
 
 Own checks
 ----------
