@@ -49,13 +49,6 @@ top_flow() {
         && signoff run signoff/murex_djt.toml --early "$BUILD/murex_djt/synth.v" --out "$out/murex_djt.early"
 }
 
-# release 1.1: the patched RTL's synthesis and the early check of its configuration
-eco_flow() {
-    make eco-synth THREADS="$THREADS" BUILD="$BUILD" \
-        && signoff run signoff/murex_djt_fake_flag.toml --early "$BUILD/murex_djt_fake_flag/synth.v" \
-            --out "$out/murex_djt_fake_flag.early"
-}
-
 # The top's floorplan and grid stand on views of the placed tile, since CI routes no tile.
 top_stage() {
     make "$@" TILE_VIEWS_FROM=global_place THREADS="$THREADS" BUILD="$BUILD"
@@ -68,24 +61,18 @@ tile_function=$!
 signoff run signoff/murex_djt.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/murex_djt.function" \
     > "$out/murex_djt.function.log" 2>&1 &
 top_function=$!
-make eco-sources BUILD="$BUILD" > "$out/eco_sources.log" 2>&1 \
-    && signoff run signoff/murex_djt_fake_flag.toml --only lock,design,bench,coverage,mutants -j 3 \
-        --out "$out/murex_djt_fake_flag.function" > "$out/murex_djt_fake_flag.function.log" 2>&1 &
-eco_function=$!
 
 step model python3 model/test_djt_model.py
 step cases cases_current
 step xcheck make xcheck BUILD="$BUILD"
 step tile_flow tile_flow
 step top_flow top_flow
-step eco_flow eco_flow
 step top_floorplan top_stage top-check-floorplan
 step top_floorplan_fault top_stage top-check-floorplan-fault
 step top_pdn top_stage top-pdn
 
 step djt_tile_function wait $tile_function
 step murex_djt_function wait $top_function
-step murex_djt_fake_flag_function wait $eco_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
