@@ -57,6 +57,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports cfg_out]
 # its own clock so that the first synchroniser stage sees it settle within a cycle.
 set_max_delay 893 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 893 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # ring to core and back

@@ -8,9 +8,9 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# test controls
-# scan_en is high for the whole shift, and test_mode for the whole test
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test mode
+# test_mode is high for the whole test
+set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -40,12 +40,30 @@ set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[4]]
 set_output_delay {*}$ring_outside -max 4000 [get_ports scan_out[4]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[4]]
 
+# scan enable
+# The tester drives it 4 ns from the edge like every port, and it must settle at the scan enable of every register
+# and clock gate, the tiles' included, before the next edge.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # resets
 # In test mode the reset pins drive the registers directly, from the tester, like the scan inputs.
 set_input_delay {*}$outside -max 4000 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside -max 4000 [get_ports cfg_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports cfg_rst_n]
+
+# ports of both domains
+# scan_en and cfg_rst_n reach registers on both clocks, and the tester drives each 4 ns after an edge of either.
+# A launch on one clock into the other clock's registers is bounded to the 10 ns shift period, in place of the
+# one core period of the handshake's crossings below.
+set both_domains [get_ports {scan_en cfg_rst_n}]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -max 4000 -add_delay [get_ports cfg_rst_n]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports cfg_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $both_domains -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through $both_domains -to [get_clocks cfg_clk]
 
 # functional ports
 # The tester holds the functional inputs and ignores the functional outputs while shifting.

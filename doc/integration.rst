@@ -143,7 +143,7 @@ Port delays count from the mean clock arrival at the block's port registers, so 
      - 4 ns in ``shift``
      - ``BUFx4_ASAP7_75t_L``, 4 fF
 
-Hold at the pins is checked with an outside delay of zero. ``rst_n`` and ``cfg_rst_n`` are asynchronous and must settle within one period of their clock after each release. ``scan_en`` and ``test_mode`` are static in ``func`` and are timed against the 10 ns clock in ``shift``.
+Hold at the pins is checked with an outside delay of zero. ``rst_n`` and ``cfg_rst_n`` are asynchronous and must settle within one period of their clock after each release. ``scan_en`` and ``test_mode`` are static in ``func``. In ``shift`` ``test_mode`` is held high, and ``scan_en`` is timed against the 10 ns clock from its port, 4 ns after the edge, to the scan enable of every register and clock gate, those in the tiles included.
 
 Reset and configuration
 -----------------------

@@ -153,9 +153,9 @@ The modes are ``func`` and ``shift``. Uncertainty is 27 ps for setup and 8 ps fo
 
 Each domain has its own reset, asserted asynchronously and released through a two-stage synchroniser. Datapath registers have no reset. Control registers use the synchronised reset as a synchronous reset, so that every flip-flop but the synchroniser's has a scan twin. The tile row receives the core reset as a registered feedthrough that travels with the wave, and the top holds the core in reset for 32 cycles after the synchroniser releases, which covers the eight tiles and the output stage before the first beat is accepted.
 
-Only the configuration crosses from the ring to the core, and only the status counters cross back. Both travel in a four-phase handshake: the ring raises a request, the core copies the holding register into its shadow registers and the counters into a snapshot register and raises an acknowledge, and the ring takes the snapshot once it has seen the acknowledge. Each side holds the data that the other samples stable until the handshake has moved on, so no multi-bit value is ever sampled while it changes. The holding register has no reset, so that a ring reset during a handshake cannot change what the core copies.
+Only the configuration crosses from the ring to the core, and only the status counters cross back. Both travel in a four-phase handshake: the ring raises a request, the core copies the holding register into its shadow registers and the counters into a snapshot register and raises an acknowledge, and the ring takes the snapshot once it has seen the acknowledge. Each side holds the data that the other samples stable until the handshake has moved on, so no multi-bit value is ever sampled while it changes. A core reset leaves the acknowledge and the snapshot alone, and keeps a copy that it has acknowledged while the request is high, so that the ring never completes a handshake whose copy the core then drops. The holding register has no reset, so that a ring reset during a handshake cannot change what the core copies.
 
-Full scan uses ``SDFH`` cells in five chains: four on ``clk`` that run through the top and then tile 0 to tile 7, and one on ``cfg_clk`` in the top. Each ``clk`` chain has two top segments. The first runs through the west arm into tile 0. The second takes the output registers under tile 7 between tile 7's scan output and the chain's ``scan_out`` pin, which lie beside each other. A chain that returned from the output registers to tile 0 would cross the die on a 600 um wire, which missed the period in ``func``, where the scan inputs are timed. Each tile's chains leave it through a lockup latch (``DLLx1``), which protects shift hold across the abutment. ``scan_en`` and ``test_mode`` cross each tile as buffered wires with no register. They are timed in ``shift`` and held at 0 by case analysis in ``func``. In test mode the reset pins bypass the reset synchronisers, whose flip-flops are the only ones without scan. Clock gates are ``ICGx1`` cells with SE on ``scan_en``, so that every gated register shifts.
+Full scan uses ``SDFH`` cells in five chains: four on ``clk`` that run through the top and then tile 0 to tile 7, and one on ``cfg_clk`` in the top. Each ``clk`` chain has two top segments. The first runs through the west arm into tile 0. The second takes the output registers under tile 7 between tile 7's scan output and the chain's ``scan_out`` pin, which lie beside each other. A chain that returned from the output registers to tile 0 would cross the die on a 600 um wire, which missed the period in ``func``, where the scan inputs are timed. Each tile's chains leave it through a lockup latch (``DLLx1``), which protects shift hold across the abutment. ``scan_en`` and ``test_mode`` cross each tile as buffered wires with no register. Both are held at 0 by case analysis in ``func``. In ``shift`` ``test_mode`` is held at 1 and ``scan_en`` is timed from its port to every SE pin of the top and the tiles. In test mode the reset pins bypass the reset synchronisers, whose flip-flops are the only ones without scan. Clock gates are ``ICGx1`` cells with SE on ``scan_en``, so that every gated register shifts.
 
 Floorplan
 ---------
