@@ -19,8 +19,8 @@ FLAT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR)
 	VIEWS_DIR=$(abspath $(BUILD)/handoff/djt_tile) LEVEL=murex_djt
 
 .PHONY: flat-timing clock-skew flat-timing-fault clock-skew-fault view-agreement \
-	view-agreement-fault $(TIMING_RUNS) $(SKEW_RUNS) $(AGREEMENT_RUNS) fault_timing_func_SS fault_skew_func_FF \
-	fault_agreement_SS
+	view-agreement-fault $(TIMING_RUNS) $(SKEW_RUNS) $(AGREEMENT_RUNS) fault_timing_func_SS fault_timing_shift_SS \
+	fault_skew_func_FF fault_agreement_SS
 
 # one session per check, mode and corner
 # $(1) script, $(2) run name, $(3) extra SDC files. The run folder is emptied first, so a run that stops early
@@ -53,9 +53,9 @@ define flat_verdict
 	[ $$failed -eq 0 ]
 endef
 
-$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_skew_func_FF: \
+$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_timing_shift_SS fault_skew_func_FF: \
 	CORNER = $(lastword $(subst _, ,$@))
-$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_skew_func_FF: \
+$(TIMING_RUNS) $(SKEW_RUNS) fault_timing_func_SS fault_timing_shift_SS fault_skew_func_FF: \
 	MODE = $(lastword $(filter $(FLAT_MODES),$(subst _, ,$@)))
 
 $(TIMING_RUNS):
@@ -75,10 +75,17 @@ clock-skew: $(SKEW_RUNS)
 fault_timing_func_SS:
 	$(call flat_session,scripts/flat_timing.tcl,$@,tests/cases/flat_tight.sdc)
 
-flat-timing-fault: fault_timing_func_SS
+# With scan_en held high in shift, its paths into the tiles must be missing.
+fault_timing_shift_SS:
+	$(call flat_session,scripts/flat_timing.tcl,$@,tests/cases/flat_scan_en_held.sdc)
+
+flat-timing-fault: fault_timing_func_SS fault_timing_shift_SS
 	@grep -qx "FLAT TIMING FAIL" $(FLAT_DIR)/$</run.log
 	@awk '$$1 ~ /^tile[0-9]_tile[0-9]$$/ && $$3 > 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/$</summary.txt
 	@echo "flat timing failed on the tightened period, as it must"
+	@grep -qx "FLAT TIMING FAIL" $(FLAT_DIR)/fault_timing_shift_SS/run.log
+	@grep -q "no paths from scan_en to " $(FLAT_DIR)/fault_timing_shift_SS/run.log
+	@echo "flat timing failed on the held scan enable, as it must"
 
 # Tile 3's clock cells are made 50% slow, so tile 2 must lead it by far more than the target.
 fault_skew_func_FF:

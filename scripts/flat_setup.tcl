@@ -235,3 +235,15 @@ foreach crossing $crossings {
     dict set crossing_names $crossing $name
     group_path -name $name -from $launch($from) -to $capture($to)
 }
+
+# scan enable in shift
+# It is timed from its port into the top's registers and into each tile, the last ones after seven feedthroughs.
+if {[lsearch -glob $sdc_files *.shift.sdc] >= 0} {
+    foreach group [concat top $tiles] {
+        set crossing [list scan_en $group]
+        set name [string map {u_ {}} scan_en_$group]
+        lappend crossings $crossing
+        dict set crossing_names $crossing $name
+        group_path -name $name -from [get_ports scan_en] -to $capture($group)
+    }
+}

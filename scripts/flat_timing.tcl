@@ -58,7 +58,7 @@ foreach crossing $crossings {
         lassign [group_slack $side $name] worst count
         lappend row [ps $worst] $count
     }
-    if {[lindex $row 1] eq "-" && [string match tile*_tile* $name]} {
+    if {[lindex $row 1] eq "-" && ([string match tile*_tile* $name] || [string match scan_en_* $name])} {
         error "no paths from [lindex $crossing 0] to [lindex $crossing 1]"
     }
     lappend rows $row
