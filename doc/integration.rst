@@ -151,13 +151,13 @@ Reset and configuration
 The core and the ring have their own resets and can be programmed in either order. A typical start is:
 
 1. Hold ``rst_n`` and ``cfg_rst_n`` low over at least one edge of each clock, with both clocks running.
-2. Release ``cfg_rst_n``. ``cfg_shift`` and ``cfg_update`` are accepted from the second ``cfg_clk`` edge that samples it high.
+2. Release ``cfg_rst_n``. ``cfg_shift`` and ``cfg_update`` are accepted from the third ``cfg_clk`` edge that samples it high.
 3. Shift 278 bits in with ``cfg_shift`` high, the value for ``ring[0]`` first and the one for ``ring[277]`` last. Only the settings in ``ring[277:33]`` are used.
-4. Release ``rst_n``. The core accepts tracks and jets from the 34th ``clk`` edge that samples it high.
+4. Release ``rst_n``. The core accepts tracks and jets from the 35th ``clk`` edge that samples it high.
 5. Pulse ``cfg_update`` for one ``cfg_clk`` cycle with ``cfg_shift`` low. The core copies the settings within 8 ``cfg_clk`` cycles, and they apply from the next crossing whose read starts after the copy.
 6. Shift the ring out. ``update_lost`` (``ring[0]``) is 1 if an update was ignored since the previous accepted one.
 
-Updates must be at least 8 ``cfg_clk`` cycles apart, and a ``cfg_update`` during a handshake, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The counters read back after an update are those of the previous update, so the ring master issues two updates to read current counters. A core reset returns the core's copy of the settings to their defaults, and the ring master repeats the update after it.
+Updates must be at least 8 ``cfg_clk`` cycles plus 7 ``clk`` periods apart, and a ``cfg_update`` during a handshake, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The counters read back after an update are those of the previous update, so the ring master issues two updates to read current counters. A core reset returns the core's copy of the settings to their defaults, and the ring master repeats the update after it.
 
 Scan and test
 -------------

@@ -178,7 +178,7 @@ A ranked jet word with valid low is all zero.
 Track crossings
 ---------------
 
-A crossing starts at the edge that samples ``trk_first`` high and lasts 28 beats, one beat at each edge, whether or not ``trk_first`` is high again later. Beat ``b`` of lane ``k`` is the track word ``trk_data[64k+63:64k]`` with valid ``trk_valid[k]``, sampled ``b`` edges after the first beat. Outside a crossing the track ports are ignored.
+A crossing starts at the edge that samples ``trk_first`` high and lasts 28 beats, one beat at each edge, unless it is closed as bad (below). Beat ``b`` of lane ``k`` is the track word ``trk_data[64k+63:64k]`` with valid ``trk_valid[k]``, sampled ``b`` edges after the first beat. Outside a crossing the track ports are ignored.
 
 If ``trk_first`` is sampled high at beat 1 to 27 of a crossing, that crossing is closed as bad and a new crossing starts with this beat. Beat 28, the edge after beat 27, may start the next crossing directly. The block keeps a table of the last four crossings that started, with their tags. A crossing leaves the table when the fourth crossing after it starts.
 
@@ -189,9 +189,8 @@ A burst starts at the edge that samples ``jet_first`` high and lasts ``2J`` beat
 
 A burst is accepted when all of the following hold at its first beat:
 
-- the core is out of reset (see Resets),
 - it starts at least 28 edges after the previous accepted burst started,
-- the table holds a crossing with the burst's tag that has not been closed as bad. If two entries hold the tag, only the more recent crossing is looked at, so the burst is dropped if that crossing was closed as bad. A crossing whose first beat is sampled at the same edge as the burst's first beat, or earlier, is in the table.
+- the table holds a crossing with the burst's tag that has not been closed as bad. If two entries hold the tag, only the more recent crossing is looked at, so the burst is dropped if that crossing was closed as bad. A crossing whose first beat is sampled at the same edge as the burst's first beat, or earlier, is in the table. A crossing closed as bad at the edge of the burst's first beat counts as closed.
 
 A burst that is not accepted is dropped and counts one in ``drop_count``. ``jet_first`` during the beats of an accepted burst starts a burst that is less than 28 edges after the previous one, so that burst is dropped and the accepted burst goes on.
 
@@ -286,14 +285,16 @@ An update runs as a handshake between the ring and the core:
 2. The core synchronises the request, copies the holding register into its shadow registers, copies ``drop_count`` and ``bad_count`` into a snapshot register in the same cycle, and raises an acknowledge.
 3. The ring synchronises the acknowledge, takes the snapshot as the status held for the next update, and lowers the request. The ring is idle again once the core has lowered the acknowledge and the ring has seen it low.
 
-The handshake takes at most 8 ``cfg_clk`` cycles with ``clk`` running at its functional period, so updates must be at least 8 cycles apart. A ``cfg_update`` while the handshake is busy, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The status read back after an update therefore holds the counters as the core sampled them during the previous update's handshake. To read current counters, the ring master issues two updates and shifts out after the second.
+``clk`` may run at any period from 893 ps up, and ``cfg_clk`` may stop while the ring is idle. At a ``clk`` period P the handshake takes at most 8 ``cfg_clk`` cycles plus 7P, and updates must be that far apart. A ``cfg_update`` while the handshake is busy, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The status read back after an update therefore holds the counters as the core sampled them during the previous update's handshake. To read current counters, the ring master issues two updates and shifts out after the second.
+
+``bad_count`` counts at the edge after the one that samples the closing ``trk_first``. ``drop_count`` counts at the third edge after the first beat of a dropped burst, or at edge ``R + 27`` for an accepted burst whose crossing was closed as bad.
 
 A copy into the shadow registers applies from the next read start. The configuration of a crossing is the shadow contents before edge ``R``, and a copy at edge ``R`` itself applies from the next crossing. A change of configuration therefore never splits a crossing.
 
 Resets
 ------
 
-Each clock domain has its own reset. Every register that holds state between transfers is reset; datapath registers are not, and no output depends on them until valid data has been written.
+Each clock domain has its own reset. Each reset pin must be held low over at least one rising edge of its own clock. Every register that holds state between transfers is reset; datapath registers are not, and no output depends on them until valid data has been written.
 
 .. list-table::
    :header-rows: 1
@@ -301,15 +302,15 @@ Each clock domain has its own reset. Every register that holds state between tra
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Every crossing, burst and result in flight is dropped. The crossing table is emptied, the shadow configuration returns to its defaults, ``drop_count`` and ``bad_count`` are cleared, and ``rjet_valid`` is low. The ring keeps its contents and its holding register.
+     - Every crossing, burst and result in flight is dropped. The crossing table is emptied, the shadow configuration returns to its defaults unless an update is in progress (Colliding requests), ``drop_count`` and ``bad_count`` are cleared, and ``rjet_valid`` is low. A result due at the first ``clk`` edge that samples ``rst_n`` low still leaves, and every later one is dropped. The ring keeps its contents and its holding register.
    * - ``rst_n`` released
-     - Let ``E`` be the first edge of ``clk`` that samples ``rst_n`` high. The core ignores ``trk_first``, ``jet_first`` and every beat sampled before edge ``E + 34``, and accepts those sampled at ``E + 34`` and later. The delay is the two synchroniser stages and the 32-cycle hold that resets every tile and the output stage. The output stage takes the reset through a register of its own, so it enters and leaves reset one cycle after the rest of the core.
+     - Let ``E`` be the first edge of ``clk`` that samples ``rst_n`` high. The core ignores ``trk_first``, ``jet_first`` and every beat sampled before edge ``E + 34``, without counting them, and accepts those sampled at ``E + 34`` and later. The delay is the two synchroniser stages and the 32-cycle hold that resets every tile and the output stage. The output stage takes the reset through a register of its own, so it enters and leaves reset one cycle after the rest of the core.
    * - ``cfg_rst_n`` low
      - The ring returns to its defaults at the next ``cfg_clk`` edge, a pending request is withdrawn, ``update_lost`` and the held status are cleared. The holding register is not reset, and the core keeps running on its shadow copy. No request is raised by the reset.
    * - ``cfg_rst_n`` released
-     - Let ``F`` be the first edge of ``cfg_clk`` that samples ``cfg_rst_n`` high. ``cfg_shift`` and ``cfg_update`` are ignored before edge ``F + 2`` and accepted from ``F + 2``.
+     - Let ``F`` be the first edge of ``cfg_clk`` that samples ``cfg_rst_n`` high. ``cfg_shift`` and ``cfg_update`` are ignored before edge ``F + 2``, without setting ``update_lost``, and accepted from ``F + 2``.
 
-An update whose request is high while the core is in reset is applied once the core leaves reset, because the ring holds the request until it sees the acknowledge. After a core reset the ring master issues ``cfg_update`` again to restore its settings. A ring reset during a handshake cannot mix old and new settings in the core, because the holding register keeps its value.
+A core reset during an update keeps the update or returns the core to its defaults as given under Colliding requests. After a core reset the ring master issues ``cfg_update`` again to restore its settings. A ring reset during a handshake cannot mix old and new settings in the core, because the holding register keeps its value.
 
 Colliding requests
 ------------------
@@ -332,7 +333,7 @@ Colliding requests
    * - ``cfg_update`` during a handshake, or with ``cfg_shift``
      - Ignored, ``update_lost`` is set.
    * - Core reset during an update
-     - The update is applied when the core leaves reset.
+     - A core reset asserted before the third ``cfg_clk`` edge after the accepting edge: the update is applied when the core leaves reset. Later in the handshake the core may instead return to its defaults, as after any core reset. The status held from that handshake is the counters at one copy of the core, never a mixture.
    * - Ring reset during an update
      - The order is free. If the core saw the request before the reset withdrew it, the core copies the whole holding register, which the reset leaves unchanged. Otherwise it keeps its shadow registers. Either way the core never holds a mixture of old and new settings.
    * - Acknowledge still high after a ring reset
