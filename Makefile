@@ -156,7 +156,7 @@ $(2)/final.odb: $(2)/stamps/finish | $$(KIT_COPIES)
 	$$(call run_stage,$(2),finish,env $(3) $$(OPENROAD) flow/finish.tcl)
 
 $(2)/stamps/eco: $(2)/final.odb $(4) FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl flow/fill_stream.tcl $$(wildcard flow/$(1)/finish.tcl) $$($(1)_FLOW))
+	$$(call stamp,$$< flow/eco.tcl flow/eco_endpoints.tcl flow/extract.tcl flow/fill_stream.tcl $$(wildcard flow/$(1)/finish.tcl) $$(wildcard flow/$(1)/eco.tcl) $$($(1)_FLOW))
 
 $(2)/eco.odb: $(2)/stamps/eco | $$(KIT_COPIES)
 	$$(call run_stage,$(2),eco,env $(3) $$(OPENROAD) flow/eco.tcl)

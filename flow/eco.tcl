@@ -9,6 +9,20 @@ set eco_setup_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28}
 set eco_cell_loads 4
 
+# the level's own settings of this stage
+set level_settings $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+if {[file exists $level_settings]} {
+    source $level_settings
+}
+
+# A mode may take a wider margin of its own.
+proc hold_margin {mode} {
+    if {[info exists ::eco_mode_margins] && [dict exists $::eco_mode_margins $mode]} {
+        return [dict get $::eco_mode_margins $mode]
+    }
+    return $::eco_hold_margin
+}
+
 read_libraries
 read_db $run/final.odb
 setup_session
@@ -41,7 +55,7 @@ proc mode_endpoints {odb tag modes} {
         foreach corner $::corners {
             set out $::run/eco/${tag}_${mode}_$corner.txt
             file delete $out
-            lappend jobs "env THREADS=2 ECO_DB=$odb ECO_SDC=$sdc ECO_CORNER=$corner ECO_MARGIN=$::eco_hold_margin\
+            lappend jobs "env THREADS=2 ECO_DB=$odb ECO_SDC=$sdc ECO_CORNER=$corner ECO_MARGIN=[hold_margin $mode]\
                 ECO_OUT=$out openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco_endpoints.tcl > $out.log 2>&1 &"
             lappend outputs $mode $out
         }
@@ -65,7 +79,7 @@ proc count_endpoints {found} {
     set total 0
     dict for {mode ends} $found {
         set pins [lsort -unique [lmap end $ends {lindex $end 0}]]
-        puts "  $mode: [llength $pins] endpoints under $::eco_hold_margin ps, worst [lindex [lsort -real -index 1 $ends] 0]"
+        puts "  $mode: [llength $pins] endpoints under [hold_margin $mode] ps, worst [lindex [lsort -real -index 1 $ends] 0]"
         incr total [llength $pins]
     }
     return $total
@@ -143,7 +157,7 @@ dict for {mode ends} $before {
         } else {
             set key [get_full_name [get_nets -of_objects $pin]]
         }
-        set deficit [expr {$eco_hold_margin - $slack}]
+        set deficit [expr {[hold_margin $mode] - $slack}]
         if {![dict exists $groups $key $name] || [dict get $groups $key $name] < $deficit} {
             dict set groups $key $name $deficit
         }
