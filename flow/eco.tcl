@@ -15,12 +15,17 @@ if {[file exists $level_settings]} {
     source $level_settings
 }
 
-# A mode may take a wider margin of its own.
-proc hold_margin {mode} {
-    if {[info exists ::eco_mode_margins] && [dict exists $::eco_mode_margins $mode]} {
-        return [dict get $::eco_mode_margins $mode]
+# The level may give the scan enable pins a wider margin of their own.
+proc hold_margin {name} {
+    if {[info exists ::eco_enable_margin] && [string match */SE $name]} {
+        return $::eco_enable_margin
     }
     return $::eco_hold_margin
+}
+
+set listed_margin $eco_hold_margin
+if {[info exists eco_enable_margin]} {
+    set listed_margin [expr {max($eco_hold_margin, $eco_enable_margin)}]
 }
 
 read_libraries
@@ -55,7 +60,7 @@ proc mode_endpoints {odb tag modes} {
         foreach corner $::corners {
             set out $::run/eco/${tag}_${mode}_$corner.txt
             file delete $out
-            lappend jobs "env THREADS=2 ECO_DB=$odb ECO_SDC=$sdc ECO_CORNER=$corner ECO_MARGIN=[hold_margin $mode]\
+            lappend jobs "env THREADS=2 ECO_DB=$odb ECO_SDC=$sdc ECO_CORNER=$corner ECO_MARGIN=$::listed_margin\
                 ECO_OUT=$out openroad -no_init -no_splash -exit $::env(FLOW_DIR)/eco_endpoints.tcl > $out.log 2>&1 &"
             lappend outputs $mode $out
         }
@@ -67,7 +72,9 @@ proc mode_endpoints {odb tag modes} {
         foreach line [split [string trim [read $handle]] \n] {
             if {$line ne ""} {
                 lassign $line corner pin slack
-                dict lappend found $mode [list $pin $slack $corner]
+                if {$slack < [hold_margin $pin]} {
+                    dict lappend found $mode [list $pin $slack $corner]
+                }
             }
         }
         close $handle
@@ -79,7 +86,7 @@ proc count_endpoints {found} {
     set total 0
     dict for {mode ends} $found {
         set pins [lsort -unique [lmap end $ends {lindex $end 0}]]
-        puts "  $mode: [llength $pins] endpoints under [hold_margin $mode] ps, worst [lindex [lsort -real -index 1 $ends] 0]"
+        puts "  $mode: [llength $pins] endpoints under their margin, worst [lindex [lsort -real -index 1 $ends] 0]"
         incr total [llength $pins]
     }
     return $total
@@ -148,7 +155,7 @@ dict for {mode ends} $before {
         set pin [get_pins -quiet $name]
         if {$mode eq $main_mode && $pin ne ""} {
             set slack [get_property $pin slack_min]
-            if {![string is double -strict $slack] || $slack >= $eco_hold_margin} {
+            if {![string is double -strict $slack] || $slack >= [hold_margin $name]} {
                 continue
             }
         }
@@ -157,7 +164,7 @@ dict for {mode ends} $before {
         } else {
             set key [get_full_name [get_nets -of_objects $pin]]
         }
-        set deficit [expr {[hold_margin $mode] - $slack}]
+        set deficit [expr {[hold_margin $name] - $slack}]
         if {![dict exists $groups $key $name] || [dict get $groups $key $name] < $deficit} {
             dict set groups $key $name $deficit
         }
