@@ -246,6 +246,11 @@ foreach {key ends} $groups {
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 puts "delay cells inserted: $inserted"
 
+# the level's own edits
+if {[llength [info procs level_edits]]} {
+    level_edits
+}
+
 # Only new and resized cells move.
 set moved {}
 foreach inst [$block getInsts] {
