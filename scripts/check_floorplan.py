@@ -30,7 +30,7 @@ TOP_SEGMENTS = ([(f"scan_in[{chain}]", f"u_tile0/scan_in[{chain}]") for chain in
                 + [(f"u_tile7/scan_out[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
                 + [("scan_in[4]", "scan_out[4]")])
 TILE_SEGMENTS = [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
-RESET_SYNCHRONISERS = ("u_core_reset_sync.", "u_ring_reset_sync.")
+RESET_SYNCHRONISERS = ("u_core_reset_sync.", "u_ring_reset_sync.", "u_ring_reset_core_sync.")
 WEST_PORTS = ("cfg_", "clk", "rst_n", "scan_en", "test_mode", "scan_in[")
 
 results = []
