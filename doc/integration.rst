@@ -173,7 +173,7 @@ Test uses full scan with the block's own chains, shifted at 10 ns with ``scan_en
      - Path
    * - 0 to 2
      - ``clk``
-     - 7,959 each
+     - 7,962 each
      - ``scan_in[k]``, west arm, tiles 0 to 7, output registers, ``scan_out[k]``
    * - 3
      - ``clk``
@@ -252,11 +252,12 @@ Releases
      - First release.
    * - 1.1
      - b4ac80a
-     - Bit 53 of each track word is the fake flag, and a track with the flag set is not used (interface manual, sections Words and Result of a crossing).
+     - Bit 53 of each track word is the fake flag, and a track with the flag set is not used (interface manual, sections Words and Result of a crossing). An ECO on release 1.0's routed top.
+   * - 1.2
+     - 298f576
+     - The fake flag of release 1.1, built from the RTL. A core reset during an update keeps the update (interface manual, Colliding requests), and ``scan_en`` is timed in ``shift``.
 
-Release 1.1 keeps the ports, pins, outline, supply grid, budgets, chain count and tile of release 1.0, and its abstract equals release 1.0's. It is an ECO on release 1.0's routed top. Eight pin registers take bit 53 of the lanes. Each sits on the leaf clock net of its lane's valid register and follows it on its scan chain, so chain 2 is 3 flops longer (7,962) and chain 3 is 5 longer (7,945). A gate in front of bit 63 of each track buffer stores a fake track as not valid. ``clk`` then has 920 port registers in ``func``, of which 444 take the track inputs, and the clock insertion at the port registers is that of release 1.0 within a picosecond.
-
-A chip that moves to release 1.1 must drive bit 53 of every lane, which release 1.0 ignored, within the track port budget, and must read release 1.1's views. In its timing models bit 53 of each lane has setup and hold checks like the other track bits. ``make eco-handoff`` writes the views of both levels into ``build/handoff_fake_flag``, by the rules of release 1.0's views from the ECO's database, and the tile's views there equal release 1.0's. ``make handoff`` still writes release 1.0's.
+Release 1.2 keeps the ports, pins, outline, supply grid, budgets, chain count and tile of release 1.0, and the tile's layout equals release 1.0's byte for byte. Its top is a new layout, so the top's abstract, timing models, netlist and SPEF are its own and come from ``make handoff``. A chip that moves to it from release 1.0 must drive bit 53 of every lane, which release 1.0 ignored, within the track port budget, since bit 53 of each lane has setup and hold checks like the other track bits. In ``shift`` it must drive ``scan_en`` within 4 ns of the edge, as the tester does.
 
 Estimates and limits
 --------------------

@@ -135,7 +135,7 @@ Words
    * - ``[63:54]``
      - reserved, ignored
 
-The upstream track finder sets the fake flag of every track that its fake-track classifier rejects. Release 1.1 reads the flag in the track selection (see Result of a crossing). Release 1.0 reserves bit 53 and ignores it, as it does bits 63 to 54.
+The upstream track finder sets the fake flag of every track that its fake-track classifier rejects. From release 1.1 the flag is read in the track selection (see Result of a crossing). Release 1.0 reserves bit 53 and ignores it, as it does bits 63 to 54.
 
 .. list-table:: Jet word (one jet of ``jet_data``)
    :header-rows: 1

@@ -214,8 +214,8 @@ Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off v
      - What it holds
      - Seen to fail on
    * - ``make flat-timing``
-     - Both netlists linked, each tile's SPEF read onto its instance with ``read_spef -path``, the top's SPEF first, and the top's constraints read after the parasitics. Setup and hold at SS and FF in ``func`` and ``shift``, overall and for every group of paths between neighbouring tiles and between the top and each tile. A session fails on a missing file, a black box, an unannotated driver or a Tcl error.
-     - ``make flat-timing-fault``: the period cut to 500 ps (``tests/cases/flat_tight.sdc``), under which every tile-to-tile group fails setup.
+     - Both netlists linked, each tile's SPEF read onto its instance with ``read_spef -path``, the top's SPEF first, and the top's constraints read after the parasitics. Setup and hold at SS and FF in ``func`` and ``shift``, overall and for every group of paths between neighbouring tiles and between the top and each tile. In ``shift`` it also gives the groups from ``scan_en`` into the top's registers and into each tile, and fails when one of them has no path. A session fails on a missing file, a black box, an unannotated driver or a Tcl error.
+     - ``make flat-timing-fault``: the period cut to 500 ps (``tests/cases/flat_tight.sdc``), under which every tile-to-tile group fails setup, and ``scan_en`` held high in ``shift`` (``tests/cases/flat_scan_en_held.sdc``), under which its groups have no path.
    * - ``make clock-skew``
      - The clock arrival at every register of the eight tiles and the top, against 100 ps of spread overall, and the worst launching and capturing pair with OCV between neighbouring tiles and between the feeders and tile 0, against 30 ps at FF (finding R10).
      - ``make clock-skew-fault``: tile 3's clock cells slowed by half (``tests/cases/flat_skewed.sdc``), which takes the pair of tiles 2 and 3 from 28.0 to 77.0 ps.
@@ -225,4 +225,4 @@ Flat timing and clock skew of the assembled top run in ``sta`` on the hand-off v
 
 The port budgets of the top are counted, as in sign-off, from the mean clock arrival at the top's own port registers: a session of the top alone, with the mode's constraints, finds that mean (``scripts/flat_reference.tcl``), and the flat session uses it. The mean over every register, the tiles' included, lies later and made the top's input registers read hold misses that sign-off does not see.
 
-Release 1.1 is checked on the database of its ECO with the same scripts. ``make own-checks-fake-flag`` runs the four-state reset simulation of the patched RTL (``make xcheck-fake-flag``, on a patched copy of its own), the hand-off checks of release 1.1's views, the scan shift flush of the assembled top with the chain report that the ECO writes, the SLVT share of the ECO's database, and flat timing and clock skew on release 1.1's views, each into a folder of its own under the build folder. ``make ir-split-fake-flag`` adds the tile's drop to that of release 1.1's sign-off run. The fault demonstrations of these scripts are those of release 1.0, since the scripts are the same. The fault of release 1.1's sign-off configuration plants the same reset fault in the frozen RTL and expects the patched simulation to fail.
+Release 1.1 was checked on the database of its ECO with the same scripts, by make targets that are part of the build at commit 37d32a2 only (``make own-checks-fake-flag``).

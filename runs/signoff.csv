@@ -15,19 +15,19 @@ djt_tile,timed_endpoints,19578
 djt_tile,wire_length_um,219785
 murex_djt,bench_crossing_interval_cycles,28
 murex_djt,bench_latency_cycles,47
-murex_djt,cell_area_um2,2726.93
+murex_djt,cell_area_um2,2712.94
 murex_djt,core_area_um2,178494
 murex_djt,die_area_um2,180633
-murex_djt,excepted_endpoints,1138
-murex_djt,exceptions,15
-murex_djt,hold_slack_ns,0.003056
+murex_djt,excepted_endpoints,13752
+murex_djt,exceptions,18
+murex_djt,hold_slack_ns,0.004414
 murex_djt,max_delays_ns,10.893
 murex_djt,period_ns,0.893
-murex_djt,power_mw,229.249
-murex_djt,setup_slack_ns,0.031351
-murex_djt,synth_cells,12747
-murex_djt,timed_endpoints,30638
-murex_djt,wire_length_um,292048
+murex_djt,power_mw,228.285
+murex_djt,setup_slack_ns,0.016509
+murex_djt,synth_cells,12673
+murex_djt,timed_endpoints,34586
+murex_djt,wire_length_um,292256
 murex_djt_fake_flag,bench_crossing_interval_cycles,28
 murex_djt_fake_flag,bench_latency_cycles,47
 murex_djt_fake_flag,cell_area_um2,2734.25
