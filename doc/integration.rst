@@ -263,8 +263,8 @@ Estimates and limits
 --------------------
 
 - The track buffer ``fakeregfile_128x64`` has a typical Liberty view only, which every corner reads. Its delays are derated by 10% each way in place of 5%, and its paths are estimates. It has no layout in the kit, so the block's GDS holds no cells for it, and its abstract stands in for it in the design-rule and connectivity checks.
-- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r15).
-- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 45.7 ps, run r15), although flat timing meets hold on each of them.
+- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r23).
+- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 43.0 ps mean and 55.6 ps for the worst pair, run r23), although flat timing meets hold on each of them. The clock's spread over all registers is 101.1 ps at SS against 100 ps (run r23).
 - The design-rule check of the top ran on a sample of 380 of the die's 1,900 windows, and the connectivity check traced the GDS's metal and vias to the cells' pins, because the kit has no device-level LVS deck. The kit has no antenna rules.
 - The power figure has no glitch power, since the activity comes from a simulation without cell delays.
 - The block's IR drop assumes ideal bumps as described under Power.

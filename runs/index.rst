@@ -239,10 +239,10 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - r22_release_1_1_eco_size.rst
    * - r23
      - djt_tile, murex_djt, release 1.2
-     - the fake flag and the kept handshake in the RTL and scan_en timed in shift, the top built again (tile byte for byte as release 1.0), three ECO margins (two SE pins at -3.3 ps, then DRT-1231, then clean) and a clock buffer for the ring chain's lockup latch, tile SIGNOFF PASS and the top every check but levels and record under the release bars; own checks but the clock skew
-     - +16.5 (sign-off)
+     - the fake flag and the kept handshake in the RTL and scan_en timed in shift, the top built again (tile byte for byte as release 1.0), three ECO margins (two SE pins at -3.3 ps, then DRT-1231, then clean) and a clock buffer for the ring chain's lockup latch, both levels SIGNOFF PASS under the release bars; own checks but the clock skew
+     - +16.4 (sign-off)
      - 0
-     - +4.4 (sign-off)
+     - +4.6 (sign-off)
      - 0
      - 0
      - 180,630 (die)

@@ -61,7 +61,15 @@ The top's first run under the release bars, on the third ECO, failed ``clocks`` 
     fail djt_tile: no run of its own has judged this GDS
     fail power_mw: 81.375, recorded as 228.28 (within 4.57)
 
-The tile's ECO had been run again beside the top's fourth ECO. Its database came out byte for byte the same (75af8f3e...), but its GDS was streamed again, and the top's run counts a tile whose GDS no run of its own has judged with its Liberty power alone. Every other check passed: ``drc`` in 1,949 s, ``clocks`` 16 of 16, ``slack`` with setup +16.4 ps and hold +4.6 ps, ``ir`` with 1.74% and 1.69%. Coverage is 100% of lines and 97.7% of branches in the top and 100% and 100% in the tile, and the mutation check catches 29 of 30 and 19 of 20 in the top and 29 of 30 and 18 of 20 in the tile.
+The tile's ECO had been run again beside the top's fourth ECO. Its database came out byte for byte the same (75af8f3e...), but its GDS was streamed again, and the top's run counts a tile whose GDS no run of its own has judged with its Liberty power alone. Every other check passed: ``drc`` in 1,949 s, ``clocks`` 16 of 16, ``slack`` with setup +16.4 ps and hold +4.6 ps, ``ir`` with 1.74% and 1.69%.
+
+The tile's sign-off was then run again under the release bars on the GDS of its rerun ECO, and passed with 28 checks as before. The top's run under the release bars, on the same fourth ECO's database (SHA-256 80720d6d...), then passed:
+
+::
+
+    SIGNOFF PASS murex_djt: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its figures: setup +16.4 ps (``func``, SS), hold +4.6 ps (FF), power 228.29 mW, 12,673 cells synthesized, die 180,630 um2, wire 292,240 um and 18 exceptions. Coverage is 100% of lines and 97.7% of branches in the top and 100% and 100% in the tile, and the mutation check catches 29 of 30 and 19 of 20 in the top and 29 of 30 and 18 of 20 in the tile.
 
 Own checks
 ----------
