@@ -254,7 +254,7 @@ Releases
      - b4ac80a
      - Bit 53 of each track word is the fake flag, and a track with the flag set is not used (interface manual, sections Words and Result of a crossing). An ECO on release 1.0's routed top.
    * - 1.2
-     - 298f576
+     - fdf77ec
      - The fake flag of release 1.1, built from the RTL. A core reset during an update keeps the update (interface manual, Colliding requests), and ``scan_en`` is timed in ``shift``.
 
 Release 1.2 keeps the ports, pins, outline, supply grid, budgets, chain count and tile of release 1.0, and the tile's layout equals release 1.0's byte for byte. Its top is a new layout, so the top's abstract, timing models, netlist and SPEF are its own and come from ``make handoff``. A chip that moves to it from release 1.0 must drive bit 53 of every lane, which release 1.0 ignored, within the track port budget, since bit 53 of each lane has setup and hold checks like the other track bits. In ``shift`` it must drive ``scan_en`` within 4 ns of the edge, as the tester does.
@@ -263,8 +263,8 @@ Estimates and limits
 --------------------
 
 - The track buffer ``fakeregfile_128x64`` has a typical Liberty view only, which every corner reads. Its delays are derated by 10% each way in place of 5%, and its paths are estimates. It has no layout in the kit, so the block's GDS holds no cells for it, and its abstract stands in for it in the design-rule and connectivity checks.
-- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r23).
-- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 43.0 ps mean and 55.6 ps for the worst pair, run r23), although flat timing meets hold on each of them. The clock's spread over all registers is 101.1 ps at SS against 100 ps (run r23).
+- The tile's timing models are written at fixed slews at their pins (clock 63, 54 and 50 ps, data 35, 24 and 18 ps at SS, TT and FF), which stand for the top's tree and the neighbours' drivers. Against flat timing of the assembled top the models are optimistic by up to 19.84 ps for setup and 7.93 ps for hold on the pins that ``make view-agreement`` samples (run r13, see Views). Flat timing (``make flat-timing``) is the reference between the levels, and it meets setup and hold on every path between the tiles and between the top and the tiles in both modes at SS and FF (run r24).
+- The clock skew between neighbouring tiles at FF with OCV exceeds the 30 ps target on four of eight crossings (up to 43.0 ps mean and 55.6 ps for the worst pair, run r24), although flat timing meets hold on each of them.
 - The design-rule check of the top ran on a sample of 380 of the die's 1,900 windows, and the connectivity check traced the GDS's metal and vias to the cells' pins, because the kit has no device-level LVS deck. The kit has no antenna rules.
 - The power figure has no glitch power, since the activity comes from a simulation without cell delays.
 - The block's IR drop assumes ideal bumps as described under Power.

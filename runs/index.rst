@@ -247,6 +247,16 @@ One row for each run of the flow that decided something. Figures are at SS with 
      - 0
      - 180,630 (die)
      - r23_release_1_2.rst
+   * - r24
+     - djt_tile, murex_djt, release 1.2
+     - both levels built again from an empty folder by make signoff (databases byte for byte those of r23), then the top's ECO with a third pad buffer for the lockup latches into tile 0, both levels SIGNOFF PASS under the release bars; own checks but the neighbour skew, spread over all registers 91.1 ps at SS
+     - +16.5 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 180,630 (die)
+     - r24_release_1_2_rebuild.rst
 
 Other records:
 
