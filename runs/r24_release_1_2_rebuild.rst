@@ -84,7 +84,7 @@ On the new ECO's database and views, run by the same make: the four-state reset 
 CI
 --
 
-``.ci/run`` on a clean clone of commit b8cd56c with an empty ``HOME`` and a bare ``PATH`` passed 10 of 10 steps in 548 s. Since then only the top's ECO stage, which CI does not run, and documents have changed.
+``.ci/run`` on a clean clone of commit d6060e5 with an empty ``HOME`` and a bare ``PATH`` passed 10 of 10 steps in 806 s.
 
 Not done
 --------
