@@ -157,7 +157,7 @@ The core and the ring have their own resets and can be programmed in either orde
 5. Pulse ``cfg_update`` for one ``cfg_clk`` cycle with ``cfg_shift`` low. The core copies the settings within 8 ``cfg_clk`` cycles, and they apply from the next crossing whose read starts after the copy.
 6. Shift the ring out. ``update_lost`` (``ring[0]``) is 1 if an update was ignored since the previous accepted one.
 
-Updates must be at least 8 ``cfg_clk`` cycles plus 7 ``clk`` periods apart, and a ``cfg_update`` during a handshake, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The counters read back after an update are those of the previous update, so the ring master issues two updates to read current counters. A core reset returns the core's copy of the settings to their defaults, and the ring master repeats the update after it.
+Updates must be at least 8 ``cfg_clk`` cycles plus 7 ``clk`` periods apart, and a ``cfg_update`` during a handshake, or together with ``cfg_shift``, is ignored and sets ``update_lost``. The counters read back after an update are those of the previous update, so the ring master issues two updates to read current counters. A core reset returns the core's copy of the settings to their defaults, unless it comes during an update (interface manual, Colliding requests), and the ring master repeats the update after it.
 
 Scan and test
 -------------

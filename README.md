@@ -10,7 +10,7 @@ The routed top after its ECO (run r24, drawn by `make layout-pictures`): the tra
 
 Release 1.2 is the design of commit fdf77ec (run r24). Against release 1.0 it adds the fake flag of the track word (bit 53, set by the track finder for a track that its fake-track classifier rejects), so that a flagged track is used in no jet, and a configuration update that survives a core reset. In `shift` it times `scan_en` from its port. Ports, ring map, defaults, latency and rhythm are those of release 1.0, and the tile is release 1.0's, byte for byte. The top is built again from its RTL, so its layout is new.
 
-A core reset used to clear the core's acknowledge and reload its snapshot and shadow registers on every edge of the reset, while the ring completed the handshake on the acknowledge it had already synchronised. An update accepted just before a core reset was then lost without a sign, and the held status could be sampled while it changed. The acknowledge now follows the request alone, the snapshot changes only with a copy, and a copy that the core has acknowledged while the request is high when its reset begins is kept through the reset. The interface manual (Colliding requests) gives the window in which a core reset keeps the update, and the testbench run `handshake_reset` fails on the RTL before the change. The shift constraints of releases 1.0 and 1.1 held `scan_en` high, so no run timed it. It now has the tester's 4 ns input delay, and flat timing reports it into the top's registers and into each tile.
+The interface manual (Colliding requests) gives the window in which a core reset keeps an update.
 
 In run r24 both levels were built from an empty folder by `make signoff`, the tile byte for byte as in release 1.0. Both levels pass sign-off under the release bars, the tile with 28 checks and the top with 31. Every own check passes but the clock skew between neighbouring tiles, which misses as in release 1.0.
 
